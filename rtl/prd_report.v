@@ -1,0 +1,107 @@
+// Report arbiter. A round-robin grant picks one slice with a report, starting
+// the search after the slice granted last, and adds the slice index as the
+// carrier field. Two registered entries sit at the port, so rpt_valid and
+// rpt_data come from flip-flops and rpt_ready reaches only register enables.
+
+module prd_report #(
+    parameter NUM_SLICES = 3
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire [NUM_SLICES-1:0]    slice_valid,
+    input  wire [62*NUM_SLICES-1:0] slice_data,
+    output wire [NUM_SLICES-1:0]    slice_ready,
+    output reg                      rpt_valid,
+    output reg  [63:0]              rpt_data,
+    input  wire                     rpt_ready
+);
+
+    localparam [1:0] LAST_SLICE = NUM_SLICES[1:0] - 2'd1;
+
+    wire [3:0]            request = {{(4 - NUM_SLICES){1'b0}}, slice_valid};
+    reg  [1:0]            next_slice;
+    reg  [3:0]            grant_all;
+    wire [NUM_SLICES-1:0] grant = grant_all[NUM_SLICES-1:0];
+    reg  [1:0]            grant_index;
+    reg  [1:0]            search_index;
+    reg  [63:0]           grant_data;
+    reg                   skid_valid;
+    reg  [63:0]           skid_data;
+    integer               step;
+    integer               slice;
+
+    // round-robin search from next_slice
+    always @(*) begin
+        grant_all = 4'd0;
+        grant_index = 2'd0;
+        search_index = next_slice;
+        for (step = 0; step < NUM_SLICES; step = step + 1) begin
+            if (request[search_index] && grant_all == 4'd0) begin
+                grant_all[search_index] = 1'b1;
+                grant_index = search_index;
+            end
+            if (search_index == LAST_SLICE) begin
+                search_index = 2'd0;
+            end else begin
+                search_index = search_index + 2'd1;
+            end
+        end
+    end
+
+    always @(*) begin
+        grant_data = {grant_index, 62'd0};
+        for (slice = 0; slice < NUM_SLICES; slice = slice + 1) begin
+            if (grant[slice]) begin
+                grant_data[61:0] = slice_data[62*slice +: 62];
+            end
+        end
+    end
+
+    wire accept = ~skid_valid & (grant != {NUM_SLICES{1'b0}});
+
+    assign slice_ready = grant & {NUM_SLICES{~skid_valid}};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_slice <= 2'd0;
+        end else if (accept) begin
+            if (grant_index == LAST_SLICE) begin
+                next_slice <= 2'd0;
+            end else begin
+                next_slice <= grant_index + 2'd1;
+            end
+        end
+    end
+
+    // port and skid registers
+    wire output_free = ~rpt_valid | rpt_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rpt_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (output_free) begin
+            rpt_valid <= skid_valid | accept;
+            skid_valid <= 1'b0;
+        end else if (accept) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (output_free) begin
+            if (skid_valid) begin
+                rpt_data <= skid_data;
+            end else if (accept) begin
+                rpt_data <= grant_data;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept && !output_free) begin
+            skid_data <= grant_data;
+        end
+    end
+
+endmodule

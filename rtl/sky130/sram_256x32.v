@@ -1,0 +1,31 @@
+// 256 x 32 two-port memory on the sky130 OpenRAM macro
+
+module sram_256x32 (
+    input  wire        clk,
+    input  wire        p0_en,
+    input  wire        p0_we,
+    input  wire [7:0]  p0_addr,
+    input  wire [31:0] p0_wdata,
+    output wire [31:0] p0_rdata,
+    input  wire        p1_en,
+    input  wire [7:0]  p1_addr,
+    output wire [31:0] p1_rdata
+);
+
+    // Read data leaves the macro after the falling edge and is captured by
+    // the user's register at the next rising edge.
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~p0_en),
+        .web0   (~p0_we),
+        .wmask0 (4'hf),
+        .addr0  (p0_addr),
+        .din0   (p0_wdata),
+        .dout0  (p0_rdata),
+        .clk1   (clk),
+        .csb1   (~p1_en),
+        .addr1  (p1_addr),
+        .dout1  (p1_rdata)
+    );
+
+endmodule

@@ -1,0 +1,71 @@
+include = "signoff/prd_ihp.limits.toml"
+design = "designs/prd_ihp.json"
+
+[files]
+synth = "build/prd_ihp/synth/prd.v"
+def = "build/prd_ihp/final/prd.def"
+gds = "build/prd_ihp/final/prd.gds"
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/prd_ihp_func.sdc"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the eight chains are inserted after floorplanning and stitched after global placement; scan_out is tied low in the RTL"
+
+# sample clock to core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.wr_gray", "u_ingress.u_fifo.rd_gray"]
+gated_by = ["u_ingress.u_fifo.rd_stop", "u_ingress.u_fifo.u_rd_stop_sync.sync"]
+reason = "FIFO pointers, Gray coded; each synchronizer is cleared synchronously while its side is stopped by the flush handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.storage*"]
+reason = "FIFO entries are written at least two core cycles before the synchronized write pointer shows them, and stay unchanged until the read pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.rd_stop", "u_ingress.u_fifo.wr_halted"]
+reason = "flush handshake, one level signal each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.g_lost*lost_gray"]
+reason = "lost-beat counters, Gray coded, one increment per sample clock at most"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_reset.stages"]
+reason = "the synchronized sample reset, seen by the core side as smp_down"
+
+# resets and static inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "smp_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "smp_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset synchronizers out of the path, so the pins drive the resets directly during scan"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "held constant by the tester during functional operation"
