@@ -1,0 +1,111 @@
+# SRAM placement of prd
+#
+# Three slice columns, slice 0 in the west. In each column the upper row holds the tone store,
+# turned so that port 0 faces the column's inner channel, beside a stack of the symbol buffer
+# (port 0 up, towards the ingress) over the third accumulator bank. The lower row holds the two
+# 512x32 accumulator banks, turned so that their port-0 edges face a shared channel.
+
+proc sram_instance {slice memory} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]
+            && [regexp "g_slice\\\\?\\\[$slice\\\\?\\\]" $name]
+            && [string match "*$memory*" $name]} {
+            return $inst
+        }
+    }
+    error "no SRAM $memory in slice $slice"
+}
+
+proc sram_orientation {memory} {
+    foreach item $::env(SRAM_ORIENTATIONS) {
+        lassign [split $item :] name orient
+        if {$name eq $memory} { return $orient }
+    }
+    error "no orientation set for $memory"
+}
+
+proc master_size {memory} {
+    set master [[sram_instance 0 $memory] getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Highest y at or below top at which a macro's top edge lies SRAM_TOP_OFFSET above a
+# multiple of SRAM_TOP_PITCH. Edges elsewhere left pins off the router's grid.
+proc sram_top {top} {
+    set pitch $::env(SRAM_TOP_PITCH)
+    set offset $::env(SRAM_TOP_OFFSET)
+    expr {floor(($top - $offset) / $pitch) * $pitch + $offset}
+}
+
+# smallest core that holds the arrangement with its channels
+proc macro_core_minimum {} {
+    lassign [master_size u_tone_mem] long short
+    lassign [master_size u_sym_buf] small_width small_height
+    set channel $::env(MIN_CHANNEL)
+    set upper_width [expr {3 * ($short + $small_width) + 7 * $channel}]
+    set lower_width [expr {3 * (2 * $short + $::env(ACC_CHANNEL)) + 4 * $channel}]
+    set height [expr {$::env(NORTH_BAND) + 2 * $small_height + $::env(STACK_CHANNEL)
+                      + $channel + $long + 3 * $::env(SRAM_TOP_PITCH)}]
+    list [expr {max($upper_width, $lower_width)}] $height
+}
+
+proc place_sram {inst x y orient} {
+    set site_width 0.46
+    set core [[ord::get_db_block] getCoreArea]
+    set core_x [expr {double([$core xMin]) / [[ord::get_db_block] getDefUnits]}]
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc place_srams {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_x0 [expr {double([$core xMin]) / $dbu}]
+    set core_y0 [expr {double([$core yMin]) / $dbu}]
+    set core_x1 [expr {double([$core xMax]) / $dbu}]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set core_width [expr {$core_x1 - $core_x0}]
+    lassign [master_size u_tone_mem] long short
+    lassign [master_size u_sym_buf] small_width small_height
+
+    # upper row: seven equal channels, one at each core edge
+    set upper_gap [expr {($core_width - 3 * ($short + $small_width)) / 7.0}]
+    set upper_top [sram_top [expr {$core_y1 - $::env(NORTH_BAND)}]]
+    set stack_top [sram_top [expr {$upper_top - $small_height - $::env(STACK_CHANNEL)}]]
+
+    # lower row: pairs around their own channel, four equal channels between pairs and edges
+    set pair_width [expr {2 * $short + $::env(ACC_CHANNEL)}]
+    set lower_gap [expr {($core_width - 3 * $pair_width) / 4.0}]
+    set lower_top [sram_top [expr {$core_y0 + $long + $::env(SRAM_TOP_PITCH)}]]
+
+    for {set slice 0} {$slice < 3} {incr slice} {
+        set column_x [expr {$core_x0 + $upper_gap + $slice * ($short + $small_width + 2 * $upper_gap)}]
+        set stack_x [expr {$column_x + $short + $upper_gap}]
+        place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$upper_top - $long}] [sram_orientation u_tone_mem]
+        place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$upper_top - $small_height}] [sram_orientation u_sym_buf]
+        place_sram [sram_instance $slice u_acc_mem2] $stack_x [expr {$stack_top - $small_height}] [sram_orientation u_acc_mem2]
+
+        set pair_x [expr {$core_x0 + $lower_gap + $slice * ($pair_width + $lower_gap)}]
+        place_sram [sram_instance $slice u_acc_mem0] $pair_x [expr {$lower_top - $long}] [sram_orientation u_acc_mem0]
+        place_sram [sram_instance $slice u_acc_mem1] [expr {$pair_x + $short + $::env(ACC_CHANNEL)}] \
+            [expr {$lower_top - $long}] [sram_orientation u_acc_mem1]
+    }
+
+    # keep-outs
+    # Rows under a macro and its halo are cut, and a hard blockage over the halo keeps the placer
+    # and the repair steps out of it.
+    set halo $::env(MACRO_HALO)
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x0 [expr {max($core_x0, double([$box xMin]) / $dbu - $halo)}]
+        set y0 [expr {max($core_y0, double([$box yMin]) / $dbu - $halo)}]
+        set x1 [expr {min($core_x1, double([$box xMax]) / $dbu + $halo)}]
+        set y1 [expr {min($core_y1, double([$box yMax]) / $dbu + $halo)}]
+        create_blockage -region [list $x0 $y0 $x1 $y1]
+    }
+}

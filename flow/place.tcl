@@ -1,0 +1,112 @@
+# Placement of prd: global placement, scan chains by location, repair, detailed placement
+
+source $::env(FLOW_DIR)/scan.tcl
+
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(SRAM_LIBS) { read_liberty $lib }
+read_db $::env(FLOORPLAN_DB)
+
+# The placer's timer takes no set_max_transition on pins, so the SRAM input limit is left out of
+# a run-time copy of the constraints. Slew repair still holds the library's limits there.
+set sdc_in [open $::env(SDC_FUNC)]
+set sdc_out [open $::env(RESULT_DIR)/func.sdc w]
+while {[gets $sdc_in line] >= 0} {
+    if {[regexp {^\s*set_max_transition\s.*get_pins} $line]} continue
+    puts $sdc_out $line
+}
+close $sdc_in
+close $sdc_out
+read_sdc $::env(RESULT_DIR)/func.sdc
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# first global placement, to find where the flops lie
+set start [clock seconds]
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+puts "place: first global placement took [expr {[clock seconds] - $start}] s"
+
+# scan chains
+scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_BUFFER_CELL)
+scan_buffer_tree scan_en $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
+scan_buffer_tree test_mode $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
+global_connect
+
+# placement again with the chains, then the scan enable tree and slew and load repair
+set start [clock seconds]
+global_placement -density $::env(PLACE_DENSITY) -skip_io -incremental
+puts "place: second global placement took [expr {[clock seconds] - $start}] s"
+
+set start [clock seconds]
+estimate_parasitics -placement
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
+repair_design
+puts "place: repair took [expr {[clock seconds] - $start}] s"
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts "place: scan_en drives [expr {[llength [$scan_enable getITerms]] - 1}] pins after repair"
+
+set start [clock seconds]
+detailed_placement
+check_placement -verbose
+puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+
+# utilization of the whole core, each slice column and the north band: cell area over the area
+# outside the SRAMs and their keep-outs
+set core [$block getCoreArea]
+set x0 [expr {double([$core xMin]) / $dbu}]
+set y0 [expr {double([$core yMin]) / $dbu}]
+set x1 [expr {double([$core xMax]) / $dbu}]
+set y1 [expr {double([$core yMax]) / $dbu}]
+set band_y [expr {$y1 - $::env(NORTH_BAND)}]
+set column [expr {($x1 - $x0) / 3}]
+set regions [list core [list $x0 $y0 $x1 $y1] north_band [list $x0 $band_y $x1 $y1]]
+for {set slice 0} {$slice < 3} {incr slice} {
+    lappend regions column_$slice [list [expr {$x0 + $slice * $column}] $y0 [expr {$x0 + ($slice + 1) * $column}] $band_y]
+}
+set halo $::env(MACRO_HALO)
+foreach {name box} $regions {
+    lassign $box rx0 ry0 rx1 ry1
+    set free [expr {($rx1 - $rx0) * ($ry1 - $ry0)}]
+    set cells 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set ibox [$inst getBBox]
+        set ix0 [expr {double([$ibox xMin]) / $dbu}]
+        set iy0 [expr {double([$ibox yMin]) / $dbu}]
+        set ix1 [expr {double([$ibox xMax]) / $dbu}]
+        set iy1 [expr {double([$ibox yMax]) / $dbu}]
+        if {[$master isBlock]} {
+            set dx [expr {min($rx1, $ix1 + $halo) - max($rx0, $ix0 - $halo)}]
+            set dy [expr {min($ry1, $iy1 + $halo) - max($ry0, $iy0 - $halo)}]
+            if {$dx > 0 && $dy > 0} { set free [expr {$free - $dx * $dy}] }
+            continue
+        }
+        if {[$master getType] ne "CORE"} continue
+        set cx [expr {($ix0 + $ix1) / 2}]
+        set cy [expr {($iy0 + $iy1) / 2}]
+        if {$cx >= $rx0 && $cx < $rx1 && $cy >= $ry0 && $cy < $ry1} {
+            set cells [expr {$cells + ($ix1 - $ix0) * ($iy1 - $iy0)}]
+        }
+    }
+    puts [format "place: utilization %-10s %5.1f%% (%.0f um2 of cells in %.0f um2)" $name \
+        [expr {100 * $cells / $free}] $cells $free]
+}
+
+# setup at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay max -fields {slew cap input_pins fanout}
+
+write_db $::env(RESULT_DIR)/prd.odb
+write_def $::env(RESULT_DIR)/prd.def

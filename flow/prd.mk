@@ -1,0 +1,71 @@
+# Flow settings of prd (sky130hd), by stage
+
+DESIGN_TOP        = prd
+THREADS           = 4
+
+# kit
+SKY130_REF        = $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SLOW_LIB          = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAMES        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS         = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/lef/$(name).lef)
+SRAM_LIBS         = $(foreach name,$(SRAM_NAMES),$(wildcard $(SKY130_REF)/sky130_sram_macros/lib/$(name)_TT*.lib))
+RC_SETTINGS       = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+SITE              = unithd
+TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
+TIE_CELL          = sky130_fd_sc_hd__conb_1
+
+# Probe and low-power cells are not for this block. Flip-flops with an enable pin are barred
+# because their scan twins are slow, and delay cells are left to hold repair.
+DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+                    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__dlygate* \
+                    sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__dlclkp_*
+
+# constraints
+SDC_FUNC          = constraints/prd_func.sdc
+SDC_SHIFT         = constraints/prd_shift.sdc
+SDC_HELPER_DIR    = /opt/signoff
+
+# synthesis
+SYNTH_KEEP_MODULES = prd_ingress prd_report prd_slice slice_timing fft64 tone_sum hop_sched corr \
+                     acc_update estimator slice_report_fifo
+SYNTH_CLOCK_GATE  = sky130_fd_sc_hd__sdlclkp_4
+
+# floorplan
+CORE_UTILIZATION  = 0.56
+ASPECT_RATIO      = 1.6
+CORE_MARGIN       = 10.0
+NORTH_BAND        = 150.0
+MACRO_HALO        = 10.0
+MIN_CHANNEL       = 45.0
+STACK_CHANNEL     = 60.0
+ACC_CHANNEL       = 60.0
+SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
+SRAM_TOP_PITCH    = 6.9
+SRAM_TOP_OFFSET   = 0.8
+PIN_ORDER         = flow/pin_order.txt
+PIN_LAYER         = met2
+PIN_MARGIN        = 40.0
+TAP_DISTANCE      = 14
+MIN_ROUTING_LAYER = met1
+MAX_ROUTING_LAYER = met4
+MIN_CLOCK_LAYER   = met3
+
+# power grid
+RAIL_WIDTH        = 0.48
+MET4_STRAP_WIDTH  = 1.6
+MET4_STRAP_PITCH  = 40.0
+MET5_STRAP_WIDTH  = 3.0
+MET5_STRAPS_PER_RAIL = 24
+
+# scan
+SCAN_CHAINS       = 8
+SCAN_LOCKUP_CELL  = sky130_fd_sc_hd__dlxtn_1
+SCAN_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
+SCAN_TREE_CELL    = sky130_fd_sc_hd__buf_8
+
+# placement
+REGION_UTILIZATION_MAX = 0.62
+PLACE_DENSITY     = 0.66
+PLACE_MAX_FANOUT  = 24
