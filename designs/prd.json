@@ -56,7 +56,15 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=formats",
+      "+test=schedule",
+      "+test=reconfig",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=smp_reset",
+      "+test=random1",
+      "+test=random2"
     ]
   },
   "spec": "doc/specification.rst",
