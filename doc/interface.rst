@@ -116,10 +116,12 @@ A beat is one ``smp_clk`` cycle with ``smp_valid`` = 1. A sample beat carries on
 the four antennas of carrier ``smp_carrier``. Idle cycles have ``smp_valid`` = 0, and the other bus
 inputs are then ignored.
 
-The front end delivers each carrier at 240 ksps, one beat every 128 ``smp_clk`` periods. Beats of
-one carrier must be at least 256 ``clk`` cycles (79 ``smp_clk`` periods) apart while its slice is in
-an occasion, from the occasion's first beat to its last, and at least 8 ``clk`` cycles (3
-``smp_clk`` periods) apart otherwise. The ingress drains one beat every 4 ``clk`` cycles across all
+The front end delivers each carrier at 240 ksps, one beat every 128 ``smp_clk`` periods (416.7
+``clk`` cycles). The block needs two things of one carrier's beats. The beat that follows the last
+sample of a symbol (sample 63 of any of the five symbols of a group) must come at least 256 ``clk``
+cycles (79 ``smp_clk`` periods) after it, and any two beats must be at least 16 ``clk`` cycles (5
+``smp_clk`` periods) apart. A front end that keeps every beat 256 cycles apart meets both, and the
+testbench uses the finer rule to run occasions faster than real time. The ingress drains one beat every 4 ``clk`` cycles across all
 carriers. A beat that finds the 8-entry ingress FIFO full is dropped and counted in its carrier's
 lost count, which is reported in the lost field.
 
@@ -313,8 +315,8 @@ Where requests meet
        Within the tone sums the read and the write-back of one cycle address different words
    * - Symbol buffer
      - write of the next symbol and the FFT read of the current one
-     - every word is read at least 64 cycles before the next symbol's beat rewrites it, which the
-       rate limit of 256 cycles guarantees
+     - every word is read before the next symbol's beat rewrites it, which the 256 cycles after a
+       symbol's last beat guarantee
    * - FFT engine
      - symbol FFTs and estimator FFTs
      - never overlap, because an occasion starts only when the estimator has finished

@@ -434,14 +434,22 @@ Rate limit
 
 Once a symbol's last word is written, the FFT reads the symbol buffer on port 1 antenna by antenna,
 one word a cycle, so the pass takes 256 cycles and word 64 a + s (antenna a, sample s) is read
-64 a + s cycles after it starts. The same word is rewritten by beat s of the next symbol, which
-comes at least 256 (s + 1) cycles after the symbol's last beat when beats of one carrier are at
-least 256 cycles apart. Because 64 a + s <= 192 + s < 256 (s + 1), every word is read at least
-64 cycles before it is overwritten, and those 64 cycles cover the start of the pass and the
-four-word transfer. The tight bound on the spacing is a little above 192 cycles, and the interface
-sets the rate limit at 256, which the front end's 416.7 cycles meet. The same spacing leaves the
-FFT, tone sums and correlation pass far more time than they need, since a symbol lasts at least
-64 x 256 = 16,384 cycles.
+64 a + s cycles after it starts. The same word is rewritten by beat s of the next symbol. If that
+symbol's first beat comes at least 256 cycles after the last one and later beats at least 16
+cycles apart, beat s comes at least 256 + 16 s cycles after the symbol's last beat. Because
+64 a + s <= 192 + s < 256 + 16 s, every word is read at least 48 cycles before it is overwritten,
+and those cycles cover the start of the pass and the four-word transfer.
+
+The 16-cycle spacing comes from the ingress, which sends a beat to its slice as four words, and
+from the slice timing, which decides an occasion start four cycles after a beat's first word. It
+also leaves the other units enough time: a symbol then lasts at least 64 x 16 = 1,024 cycles, while
+its FFT and tone sums finish 340 cycles after its last beat, and the correlation pass of a group
+(about 200 cycles) ends long before the next group's first tone sums, which come at least 80 beats
+later.
+
+The front end's 416.7 cycles meet both rules. The testbench uses the 16-cycle spacing inside
+symbols to run occasions faster than real time, except in the workload run, which keeps the real
+rate.
 
 Latency
 -------

@@ -29,8 +29,8 @@ OP_WAIT_REPORTS = 0x06
 # cycles. It only accepts an event list in which every outcome that depends on
 # the RTL's internal timing is settled by these margins, and raises
 # AmbiguousStimulus otherwise.
-OCCASION_BEAT_SPACING = 79      # 256 clk cycles
-IDLE_BEAT_SPACING = 3           # 8 clk cycles
+SYMBOL_END_SPACING = 79         # 256 clk cycles after a symbol's last sample
+BEAT_SPACING = 5                # 16 clk cycles between any two beats of one carrier
 BUS_BEAT_SPACING = 2            # keeps the ingress FIFO from filling
 DRAIN_MARGIN = 3000             # an occasion's reports are out this long after its last beat with rpt_ready high
 ESTIMATOR_SETTLE = 200          # a disable closer than this after the last beat is ambiguous
@@ -118,6 +118,13 @@ def group_base(fmt, group):
 def occasion_samples(fmt, repetitions_log2):
     groups = 4 << repetitions_log2
     return group_base(fmt, groups - 1) + group_samples(fmt)
+
+
+def symbol_ends(fmt, repetitions_log2):
+    """Indexes, from the occasion's first beat, of every symbol's last sample."""
+    first = CP_SAMPLES[fmt] + SYMBOL_SAMPLES - 1
+    return frozenset(group_base(fmt, group) + first + symbol * SYMBOL_SAMPLES
+                     for group in range(4 << repetitions_log2) for symbol in range(SYMBOLS_PER_GROUP))
 
 
 # hop pattern
@@ -292,6 +299,7 @@ class Occasion:
         self.sfn = sfn
         self.skipped = skipped
         self.length = occasion_samples(params.format, params.repetitions)
+        self.symbol_ends = symbol_ends(params.format, params.repetitions)
         self.samples = []
         self.last_time = None
         self.last_beat = None
@@ -387,6 +395,7 @@ class Slice:
             return False
 
         occasion.samples.append(beat_antennas(data))
+        symbol_end = len(occasion.samples) - 1 in occasion.symbol_ends
         if len(occasion.samples) == occasion.length:
             occasion.last_time = time
             occasion.last_beat = beat
@@ -396,7 +405,7 @@ class Slice:
             self.collecting = None
             self.previous = occasion
             self.model.concluded(occasion, self.index)
-        return True
+        return symbol_end
 
 
 class Result:
@@ -424,6 +433,7 @@ class Model:
         self.beat = 0
         self.last_bus = None
         self.last_carrier_beat = {}
+        self.after_symbol_end = set()
         self.reset_end = None
         self.result = Result()
         self.abandoned = []
@@ -483,8 +493,13 @@ class Model:
             raise AmbiguousStimulus('beat %d: accepted beat too close after a reset' % beat)
         last = self.last_carrier_beat.get(carrier)
         self.last_carrier_beat[carrier] = time
-        if last is not None and time - last < IDLE_BEAT_SPACING:
-            raise AmbiguousStimulus('beat %d: carrier %d beats closer than %d cycles' % (beat, carrier, IDLE_BEAT_SPACING))
+        if carrier in self.after_symbol_end:
+            self.after_symbol_end.discard(carrier)
+            if time - last < SYMBOL_END_SPACING:
+                raise AmbiguousStimulus('beat %d: carrier %d beat closer than %d cycles after a symbol\'s '
+                                        'last sample' % (beat, carrier, SYMBOL_END_SPACING))
+        if last is not None and time - last < BEAT_SPACING:
+            raise AmbiguousStimulus('beat %d: carrier %d beats closer than %d cycles' % (beat, carrier, BEAT_SPACING))
         if carrier >= NUM_SLICES:
             return
         slice_ = self.slices[carrier]
@@ -493,10 +508,8 @@ class Model:
             return
         if not slice_.config.enable:
             return
-        in_occasion = slice_.sample(frame, data, time, beat)
-        if in_occasion and last is not None and time - last < OCCASION_BEAT_SPACING:
-            raise AmbiguousStimulus('beat %d: carrier %d occasion beats closer than %d cycles'
-                                    % (beat, carrier, OCCASION_BEAT_SPACING))
+        if slice_.sample(frame, data, time, beat):
+            self.after_symbol_end.add(carrier)
 
     def check_quiet_before_reset(self, time):
         if self.last_bus is not None and time - self.last_bus < RESET_MARGIN:
