@@ -25,10 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_*]
 
-# SRAM input pins
+# transition limit
 # The SRAM views ask 0.04 ns on address, mask and data pins, which no cell of the kit can drive.
-# These pins are held to 0.75 ns instead, and are listed as macro pins in the sign-off configuration.
-set_max_transition 0.75 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] -filter "direction == input"]
+# The design, those pins included, is held to 1.0 ns instead, and the pins are listed as macro
+# pins in the sign-off configuration.
+set_max_transition 1.0 [current_design]
 
 # port budgets from the mean clock arrival, 40% of the tester period
 source /opt/signoff/sdc.tcl

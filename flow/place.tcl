@@ -54,8 +54,15 @@ puts "place: scan_en drives [expr {[llength [$scan_enable getITerms]] - 1}] pins
 
 set start [clock seconds]
 detailed_placement
-check_placement -verbose
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+
+# setup repair on the placed wires: resizing and buffering only, before the clock tree
+set start [clock seconds]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
+puts "place: setup repair took [expr {[clock seconds] - $start}] s"
 
 # utilization of the whole core, each slice column and the north band: cell area over the area
 # outside the SRAMs and their keep-outs

@@ -207,17 +207,20 @@ def main():
                 return iterm.getInst()
         return None
 
-    # scan enable, through the buffers of its tree
+    # scan enable, through the buffers and inverter pairs of its tree
     scan_enable = block.findBTerm("scan_en").getNet().getName()
     off_enable = []
     for name in scan_flops:
         net = block.findInst(name).findITerm("SCE").getNet()
+        inversions = 0
         for _ in range(32):
             inst = driver(net) if net is not None else None
-            if inst is None or not re.search(r"__(clk)?buf_", inst.getMaster().getName()):
+            if inst is None or not re.search(r"__(clk)?(buf|inv)_", inst.getMaster().getName()):
                 break
+            if re.search(r"__(clk)?inv_", inst.getMaster().getName()):
+                inversions += 1
             net = inst.findITerm("A").getNet()
-        if net is None or net.getName() != scan_enable:
+        if net is None or net.getName() != scan_enable or inversions % 2:
             off_enable.append(name)
     check.expect(not off_enable, f"{len(off_enable)} scan flops whose enable is not scan_en, such as {off_enable[:3]}")
 
