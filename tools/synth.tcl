@@ -39,6 +39,11 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 read_rtl -top $top {*}$::env(DESIGN_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
 
+# margin for layout
+# The first placement lost about a third of the period on the butterfly adders against this
+# estimate, so cells are timed 10% later than the layout's own derate.
+set_timing_derate -late 1.15 -cell_delay
+
 synthesize -effort medium
 
 file mkdir $out_dir
