@@ -25,7 +25,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route final synth-ihp check-floorplan picture pin-order clean FORCE
+.PHONY: all synth floorplan place cts route final synth-ihp check-floorplan picture pin-order clean ci FORCE
 all: place
 
 # synthesis
@@ -110,3 +110,7 @@ pin-order:
 
 clean:
 	rm -rf $(BUILD)
+
+# checks of every landing
+ci:
+	bash scripts/ci.sh

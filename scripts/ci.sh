@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# The checks of every landing, in order; each step's log is kept under build/ci.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED ($((SECONDS - start)) s)"
+        tail -20 "build/ci/$name.log"
+    fi
+}
+
+
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" bash -c "signoff run $* && exit 0; exit 1"
+}
+
+step model python3 model/check_model.py
+step cases_reproduce python3 scripts/check_cases.py
+signoff_step function_prd signoff/prd.toml --only lock,design,bench --out build/signoff/ci_function_prd
+signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench --out build/signoff/ci_function_prd_ihp
+step same_cycle bash scripts/same_cycle.sh
+step synth_ihp make synth-ihp
+step place make place
+step floorplan_check make check-floorplan
+signoff_step early_prd signoff/prd.toml --early build/prd/place/prd.def --out build/signoff/ci_early_prd
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
