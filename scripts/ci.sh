@@ -32,10 +32,11 @@ signoff_step() {
 step model python3 model/check_model.py
 step cases_reproduce python3 scripts/check_cases.py
 signoff_step function_prd signoff/prd.toml --only lock,design,bench --out build/signoff/ci_function_prd
-signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench --out build/signoff/ci_function_prd_ihp
 step same_cycle bash scripts/same_cycle.sh
 step synth_ihp make synth-ihp
+signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/ci_function_prd_ihp
 step place make place
+signoff_step size_prd signoff/prd.toml --only size --out build/signoff/ci_size_prd
 step floorplan_check make check-floorplan
 signoff_step early_prd signoff/prd.toml --early build/prd/place/prd.def --out build/signoff/ci_early_prd
 

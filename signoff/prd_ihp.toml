@@ -2,7 +2,7 @@ include = "signoff/prd_ihp.limits.toml"
 design = "designs/prd_ihp.json"
 
 [files]
-synth = "build/prd_ihp/synth/prd.v"
+synth = "build/prd/ihp/synth/prd.v"
 def = "build/prd_ihp/final/prd.def"
 gds = "build/prd_ihp/final/prd.gds"
 

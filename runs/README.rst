@@ -1,0 +1,50 @@
+Runs of prd
+===========
+
+One row per run that decided something. Timing is setup at ss_100C_1v60 in the ``func`` mode with
+5% derates and 0.3 ns uncertainty; before the clock tree, clocks are ideal and wires are estimated
+from placement. Area is the standard-cell area, the SRAMs aside. The SRAM arcs rest on their
+typical-only view, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - place-1
+     - RTL before the correlator split, not committed
+     - placement, no setup repair
+     - -4.57
+     - -696
+     - not run
+     - not routed
+     - not routed
+     - 81,082 cells, 0.854 mm2
+   * - place-2
+     - 8747955
+     - placement, no setup repair
+     - -3.27
+     - -292
+     - not run
+     - not routed
+     - not routed
+     - 84,334 cells
+   * - place-3
+     - 8bb7711
+     - placement with setup repair
+     - +0.64
+     - 0.00
+     - not run
+     - not routed
+     - not routed
+     - 89,020 cells, 58.5% of the free core
+
+``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
+of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
