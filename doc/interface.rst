@@ -349,11 +349,14 @@ Sample reset (``smp_rst_n``) alone:
 First transfer after a reset
 ----------------------------
 
-The same rule holds at the sample bus after either reset. Edges are counted from the release of the
-reset pin (``rst_n`` or ``smp_rst_n`` rising).
+At the sample bus, edges are counted from the release of the reset pin (``rst_n`` or
+``smp_rst_n`` rising).
 
-* A beat captured at the first ``smp_clk`` rising edge after the release is dropped.
-* Beats captured at the 8th ``smp_clk`` rising edge after the release and later are accepted.
+* After a core reset, a beat captured at the first ``smp_clk`` rising edge is dropped.
+* After a sample reset, beats captured at the first four ``smp_clk`` rising edges are dropped. The
+  sample synchronizer releases at the second edge, and the flush handshake through the core clock
+  takes at least two more, for any phase between the clocks at the specified periods.
+* After either reset, beats captured at the 8th ``smp_clk`` rising edge and later are accepted.
 * A beat captured between these edges is either accepted or dropped whole, depending on the phase
   between the clocks, and a dropped one is not counted as lost. The front end should not send beats
   there.

@@ -190,10 +190,10 @@ class Builder:
         self.time = time + length
         self.not_before = self.time + RESET_MARGIN + 4
 
-    def dropped(self, item):
-        """A beat in the first smp_clk cycle after a reset, which the block must not take."""
+    def dropped(self, item, idle=0):
+        """A beat after a reset ends, which the block must not take, after idle smp_clk cycles."""
         item.dropped = 1
-        self.put(item, self.time)
+        self.put(item, self.time + idle)
 
     def stagger(self, carriers, spacing):
         base = max(self.time, self.not_before) + 4
@@ -317,11 +317,12 @@ def case_formats(threshold=None):
     near = UE.random(rng, 14, 900, 33, 45.0, spread=0.0)
     below = UE(20, [g * 0.985 for g in near.gains], near.phases[::-1], 50, 45.0)
     c1_ues = [UE.random(rng, 2, 2400, 63, 300.0), near, below]
-    # carrier 2: format 0, 1 repetition, 36 candidates at offset 7, then format 1 with 48 candidates
+    # carrier 2: format 0, 1 repetition, 36 candidates at offset 7, then format 1 with 2 repetitions
+    # and 48 candidates, so that every slice steps the pseudo-random hop at least once
     c2_first = base_config(format=0, repetitions=0, subcarriers=2, offset=7, cell_id=3, threshold=12)
     c2_ues = [UE.random(rng, 0, 2000, 2, -60.0), UE.random(rng, 35, 2000, 12, 95.0),
               UE.random(rng, 18, 700, 6, 20.0)]
-    c2_second = base_config(format=1, repetitions=0, subcarriers=3, offset=0, cell_id=457, threshold=12)
+    c2_second = base_config(format=1, repetitions=1, subcarriers=3, offset=0, cell_id=457, threshold=12)
     c2_second_ues = [UE.random(rng, 47, 2100, 48, -150.0), UE.random(rng, 24, 1600, 20, 250.0)]
 
     streams = []
@@ -421,22 +422,29 @@ def case_backpressure():
     builder.ready(1, 4)
     c0 = Carrier(0, 0, 0)
     c1 = Carrier(1, 0, 700)
+    c2 = Carrier(2, 0, 1400)
     config0 = base_config(format=0, subcarriers=3, offset=0, cell_id=60, threshold=14)
     config1 = base_config(format=0, period=1, subcarriers=1, offset=20, cell_id=61, threshold=14)
+    config2 = base_config(format=1, period=1, subcarriers=3, offset=0, cell_id=62, threshold=14)
     s0 = c0.packet(config0) + c0.to_occasion()
     s1 = c1.packet(config1) + c1.to_occasion()
+    s2 = c2.packet(config2) + c2.to_occasion()
     items0, record = c0.occasion(random_ues(rng, config0, 3), 100, rng)
     builder.occasion(record)
     items1, record = c1.occasion(random_ues(rng, config1, 2), 100, rng)
     builder.occasion(record)
-    builder.merge(s0 + items0[:900], s1 + items1[:300])
+    items2, record = c2.occasion(random_ues(rng, config2, 2), 100, rng)
+    builder.occasion(record)
+    builder.merge(s0 + items0[:900], s1 + items1[:300], s2 + items2[:300])
 
     # rpt_ready low from mid-occasion until after the next start of carrier 0, which packets
     # renumbering the frames bring forward to the next frame beat
     builder.ready(0, 10)
     s0 = items0[900:] + c0.packet(config0, sfn=c0.period_sfn(config0))
     skipped_start = c0.next_start()
-    builder.merge(s0 + c0.until(skipped_start + 200), items1[300:] + c1.zeros(4))
+    # carriers 1 and 2 finish their occasions with rpt_ready low, so their estimators stall on a
+    # full report FIFO and restart after a flush
+    builder.merge(s0 + c0.until(skipped_start + 200), items1[300:] + c1.zeros(4), items2[300:] + c2.zeros(4))
     builder.ready(1, 10)
 
     # the next occasion reports the skipped start
@@ -513,6 +521,8 @@ def case_smp_reset():
     c0.skip(c0.next_frame(c0.samples) + 100 - c0.samples)
     c1.skip(1200)
     builder.dropped(c0.packet(config0, sfn=c0.period_sfn(config0), dropped=True)[0])
+    # and on the fourth edge, the last on which a beat is always dropped after a sample reset
+    builder.dropped(c0.packet(config0, sfn=c0.period_sfn(config0), dropped=True)[0], idle=2)
 
     # Frame beats and would-be starts on both carriers, then a new packet for carrier 0. The
     # stimulus runs on until an occasion started in error would have completed.

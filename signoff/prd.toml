@@ -24,10 +24,10 @@ sdc = ["constraints/prd_shift.sdc"]
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops and the eight chains are inserted after floorplanning and stitched after global placement; scan_out is tied low in the RTL"
+reason = "scan flip-flops and the eight chains are inserted after floorplanning and stitched after global placement; scan_out is tied low in the RTL; test_mode and scan_en are low in functional operation"
 
 # sample clock to core clock
 [[crossing]]

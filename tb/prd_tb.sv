@@ -214,6 +214,10 @@ module prd_tb;
         latency = cycle - occasion_beat_cycle[occasion];
         if (ready_low_cycles == occasion_beat_ready_low[occasion]) begin
           measured_occasions++;
+          // every candidate is reported within 4,000 cycles of the occasion's last beat
+          if (latency > 4000)
+            fail($sformatf("occasion %0d (carrier %0d) took %0d cycles from its last beat to its last report, over 4000",
+                           occasion, carrier, latency));
           if (latency > worst_latency) begin
             worst_latency = latency;
             worst_occasion = occasion;
