@@ -80,7 +80,8 @@ the second).
      - Serious
      - The sample reset is synchronized into ``clk`` and stops reads at a clock edge. Pointers are
        cleared only after reads stop.
-     - smp_reset (packet in the FIFO at the reset)
+     - ``tb/unit/ingress_tb.sv`` (40 resets of either domain at random points of traffic with
+       packets, no beat delivered twice or changed), smp_reset
    * - S2
      - The front end's free-running mixer moves 2.625 turns per format 0 group, so a device with no
        offset was reported at +268 Hz. Tones generated on bins hid it.
@@ -113,5 +114,6 @@ the second).
      - Serious
      - Products are shifted by 18 + log2 Nrep with rounding, so no bin can clip. The threshold is
        in units of power >> 16.
-     - formats, ``model/check_model.py``. 128 repetitions only in the long run, not in the short
-       bench
+     - formats (1, 2 and 4 repetitions), the correlator's unit bench (every shift, saturation),
+       ``model/check_model.py`` (128 repetitions). No RTL run at 128 repetitions: it does not fit
+       the short bench, and no long run has been made

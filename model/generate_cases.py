@@ -311,6 +311,8 @@ def case_formats(threshold=None):
     c0_config = base_config(format=0, repetitions=2, subcarriers=0, offset=36, cell_id=89, threshold=16)
     c0_ues = [UE.random(rng, 1, 2200, 0, 0.0), UE.random(rng, 6, 1800, 9, 180.0),
               UE.random(rng, 11, 1500, 16, -240.0)]
+    # a UE strong enough to saturate its tone sums, correlation products, bins and power field
+    c0_ues.append(UE.random(random.Random(2020), 3, 9000, 4, 0.0))
     # carrier 1: format 1, 2 repetitions, 24 candidates at offset 12, two UEs near threshold
     c1_config = base_config(format=1, repetitions=1, subcarriers=1, offset=12, cell_id=250,
                             threshold=threshold if threshold is not None else 1)
@@ -566,6 +568,37 @@ def case_random(seed):
     return builder
 
 
+def case_long128():
+    rng = random.Random(808)
+    builder = Builder()
+    builder.ready(1, 4)
+    c1 = Carrier(1, 256, 500)
+    c2 = Carrier(2, 640, 1700)
+
+    # carrier 1: format 0, 128 repetitions with the 40 ms pause after group 255
+    config1 = base_config(format=0, period=6, repetitions=7, subcarriers=3, offset=0, cell_id=137, threshold=20)
+    ues1 = [UE.random(rng, 5, 2000, 3, 120.0), UE.random(rng, 22, 1500, 11, -200.0),
+            UE.random(rng, 40, 1200, 15, 60.0)]
+    # carrier 2: format 1, 64 repetitions, which end before any pause
+    config2 = base_config(format=1, period=5, repetitions=6, subcarriers=3, offset=0, cell_id=401, threshold=20)
+    ues2 = [UE.random(rng, 9, 1800, 40, -150.0), UE.random(rng, 33, 1300, 57, 250.0)]
+
+    streams = []
+    for carrier, config, ues in ((c1, config1, ues1), (c2, config2, ues2)):
+        items = carrier.packet(config) + carrier.to_occasion()
+        occasion, record = carrier.occasion(ues, 100, rng)
+        builder.occasion(record)
+
+        # The slice drops the pause, so it carries zeros and folds into ZEROS events.
+        for group in range(model.GROUPS_BEFORE_GAP, 4 << config.repetitions, model.GROUPS_BEFORE_GAP):
+            pause = model.group_base(config.format, group) - model.GAP_SAMPLES
+            for item in occasion[pause:pause + model.GAP_SAMPLES]:
+                item.data = 0
+        streams.append(items + occasion + carrier.zeros(4))
+    builder.merge(*streams)
+    return builder
+
+
 # output
 
 def check_occasions(name, builder, result):
@@ -622,7 +655,7 @@ def build(name):
         return case_formats(threshold=power[14])
     if name.startswith('random'):
         return case_random(int(name[len('random'):]) * 7919)
-    return CASES[name]()
+    return {**CASES, **LONG_CASES}[name]()
 
 
 CASES = {
@@ -637,10 +670,15 @@ CASES = {
     'random2': None,
 }
 
+# written only when named
+LONG_CASES = {
+    'long128': case_long128,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('names', nargs='*', help='cases to write (default: all)')
+    parser.add_argument('names', nargs='*', help='cases to write (default: every case but the long ones)')
     parser.add_argument('--out', default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       os.pardir, 'tests', 'cases'))
     parser.add_argument('--verbose', action='store_true')
@@ -649,7 +687,7 @@ def main():
     print('%-13s %7s %7s %10s %10s %8s %s' % ('case', 'events', 'beats', 'smp_clk', 'clk', 'reports', 'occasions'))
     totals = [0, 0, 0, 0]
     for name in names:
-        if name not in CASES:
+        if name not in CASES and name not in LONG_CASES:
             sys.exit('unknown case %s' % name)
         builder = build(name)
         events = builder.events()
