@@ -1,5 +1,5 @@
-# Symira-PRD build: synthesis, floorplan and placement of prd on sky130hd, and the IHP
-# reference synthesis. Each stage writes its database under build/prd/ and runs again only
+# Symira-PRD build: synthesis and layout of prd on sky130hd, from the netlist to the GDS, and
+# the IHP reference synthesis. Each stage writes its database under build/prd/ and runs again only
 # when the content of its inputs or settings changes.
 
 include flow/prd.mk
@@ -25,8 +25,8 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan place cts route final synth-ihp check-floorplan picture pin-order clean ci FORCE
-all: place
+.PHONY: all synth views floorplan place cts route final synth-ihp check-floorplan picture pictures pin-order clean ci FORCE
+all: final
 
 # synthesis
 SYNTH_DIR     = $(BUILD)/synth
@@ -42,12 +42,23 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
+# run-time SRAM views: antenna gate areas in the LEFs, no 0.04 ns pin limit in Liberty
+VIEW_INPUTS = $(SRAM_KIT_LEFS) $(SRAM_KIT_LIBS) flow/macro_views.py
+
+$(SRAM_VIEW_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$@,$(VIEW_INPUTS),$(SRAM_VIEW_DIR))
+
+$(SRAM_LEFS) $(SRAM_LIBS) &: $(SRAM_VIEW_DIR)/inputs.sha
+	python3 flow/macro_views.py --out $(SRAM_VIEW_DIR) --lef $(SRAM_KIT_LEFS) --lib $(SRAM_KIT_LIBS)
+
+views: $(SRAM_LEFS) $(SRAM_LIBS)
+
 # floorplan: outline, SRAMs, keep-outs, taps, pins, scan flops, power grid
 FLOORPLAN_DIR    = $(BUILD)/floorplan
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) flow/prd.mk tools/tools.mk \
-                   flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
+                   $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 
-$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v FORCE
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SRAM_LEFS) $(SRAM_LIBS) FORCE
 	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(THREADS))
 
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
@@ -60,7 +71,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # placement: global placement, scan stitching, placement again, repair, detailed placement
 PLACE_DIR    = $(BUILD)/place
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) flow/prd.mk tools/tools.mk \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) flow/prd.mk tools/tools.mk \
                flow/place.tcl flow/scan.tcl
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb FORCE
@@ -74,21 +85,85 @@ $(PLACE_DIR)/$(DESIGN_TOP).odb: $(PLACE_DIR)/inputs.sha
 
 place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 
-# clock tree, routing and the final views follow the same pattern
-cts route final: place
-	@echo "$@: not part of the flow yet"
+# clock tree: trees of clk and smp_clk, constraints again on the tree, setup and hold repair at
+# both corners, detailed placement. Each later stage keys on its own settings.
+CTS_DIR    = $(BUILD)/cts
+CTS_INPUTS = $(PLACE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) tools/tools.mk \
+             flow/cts.tcl flow/clock_report.tcl
+CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
+             $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(PORT_BUFFER_CELL) \
+             $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS) $(THREADS)
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$@,$(CTS_INPUTS),$(CTS_KEY))
+
+$(CTS_DIR)/$(DESIGN_TOP).odb: $(CTS_DIR)/inputs.sha
+	PLACE_DB=$(PLACE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(CTS_DIR) \
+	    $(call pnr_run,flow/cts.tcl,$(CTS_DIR)/cts.log) \
+	    || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -h "^cts:" $(CTS_DIR)/cts.log
+
+cts: $(CTS_DIR)/$(DESIGN_TOP).odb
+
+# routing: global route, antenna repair, detailed route, timing at both corners, fill
+ROUTE_DIR    = $(BUILD)/route
+ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
+               flow/route.tcl flow/clock_report.tcl
+ROUTE_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+               $(DIODE_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(FILL_CELLS) $(EXTRACTION_RULES) $(ROUTE_THREADS)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$@,$(ROUTE_INPUTS),$(ROUTE_KEY))
+
+$(ROUTE_DIR)/$(DESIGN_TOP).odb: private THREADS = $(ROUTE_THREADS)
+$(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.sha
+	CTS_DB=$(CTS_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ROUTE_DIR) \
+	    $(call pnr_run,flow/route.tcl,$(ROUTE_DIR)/route.log) \
+	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -h "^route:" $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
+
+# final views: DEF and netlist, then the GDS merged with the cells' and the SRAMs' layouts
+FINAL_DIR    = $(BUILD)/final
+FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SRAM_LEFS) tools/tools.mk flow/final.tcl flow/gds.py
+FINAL_KEY    = $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_KIT_GDS) $(LAYER_MAP_TECH) $(FILL_CELLS)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$@,$(FINAL_INPUTS),$(FINAL_KEY))
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/inputs.sha
+	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(FINAL_DIR) \
+	    $(call pnr_run,flow/final.tcl,$(FINAL_DIR)/final.log) \
+	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def -rd out=$@ \
+	    -rd tech=$(LAYER_MAP_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	    -rd gds="$(CELL_GDS) $(SRAM_KIT_GDS)" > $(FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -h "^gds:" $(FINAL_DIR)/gds.log
+
+final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN_TOP).def \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
-# layout picture
+# layout pictures: placement, clock tree, and the routed layout with its congestion map
 picture: $(BUILD)/pictures/place.png
-$(BUILD)/pictures/place.png: $(PLACE_DIR)/$(DESIGN_TOP).odb
+pictures: $(BUILD)/pictures/place.png $(BUILD)/pictures/cts.png $(BUILD)/pictures/congestion.png \
+          $(BUILD)/pictures/route.png
+
+# congestion map of a global route on the placed clock tree, to judge the floorplan before routing
+$(BUILD)/pictures/congestion.png: $(CTS_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(PLACE_DIR)/$(DESIGN_TOP).def IMAGE=$@ \
-	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/$(DESIGN_TOP).def IMAGE=$@ STAGE=congestion \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/congestion.log 2>&1
+
+$(BUILD)/pictures/%.png: $(BUILD)/%/$(DESIGN_TOP).odb flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$(DESIGN_TOP).def IMAGE=$@ STAGE=$* \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/$*.log 2>&1
 
 # IHP reference synthesis at 8.0 ns against slow_1p08V_125C
 IHP_DIR       = $(BUILD)/ihp/synth
@@ -114,3 +189,45 @@ clean:
 # checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# scan shift through every chain of the placed design, and known report outputs after reset;
+# CHECK_NETLIST names another netlist (or DEF) to check, such as the final one
+.PHONY: scan-shift x-check
+scan-shift: $(if $(CHECK_NETLIST),,$(PLACE_DIR)/$(DESIGN_TOP).odb)
+	bash scripts/scan_shift.sh $(or $(CHECK_NETLIST),$(PLACE_DIR)/$(DESIGN_TOP).def)
+
+x-check:
+	bash scripts/x_after_reset.sh $(CHECK_NETLIST)
+
+# every bench run with both memory mappings, reports compared cycle by cycle
+.PHONY: same-cycle
+same-cycle:
+	bash scripts/same_cycle.sh
+
+# 128 repetitions across the 40 ms gap, with a 64-repetition carrier beside it
+.PHONY: long-run
+long-run:
+	bash scripts/long_run.sh
+
+# equivalence of a netlist with the RTL, with scan and test mode held off. NETLIST names the
+# netlist, by default the final one, else one written from the placed DEF.
+EQUIV_DIR     = build/equivalence
+EQUIV_PLACED  = $(EQUIV_DIR)/place/$(DESIGN_TOP).v
+EQUIV_NETLIST = $(or $(NETLIST),$(wildcard $(FINAL_DIR)/$(DESIGN_TOP).v),$(EQUIV_PLACED))
+
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST)
+	bash tools/eqcheck.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
+
+$(EQUIV_PLACED): $(PLACE_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(@D)
+	@printf '%s\n' "read_lef $(TECH_LEF)" "read_lef $(CELL_LEF)" $(foreach lef,$(SRAM_KIT_LEFS),"read_lef $(lef)") \
+	    "read_def $<" "write_verilog $@" > $(@D)/write_netlist.tcl
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# feed points of the IR drop run, from the final layout's met5 straps
+.PHONY: power-sources
+power-sources: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(OPENROAD) -python -exit flow/power_sources.py $(FINAL_DIR)/$(DESIGN_TOP).def signoff/prd_power.toml \
+	    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)

@@ -108,4 +108,57 @@ proc place_srams {} {
         set y1 [expr {min($core_y1, double([$box yMax]) / $dbu + $halo)}]
         create_blockage -region [list $x0 $y0 $x1 $y1]
     }
+
+    channel_blockages
+}
+
+# Soft blockages over the narrow channels beside the SRAMs, between two macros or a macro and the
+# core's edge. Left open, the placer fills them with logic, and global routing then overflows
+# where the macros' buses leave them. Repair and legalization may still use them.
+proc channel_blockages {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_x0 [expr {double([$core xMin]) / $dbu}]
+    set core_x1 [expr {double([$core xMax]) / $dbu}]
+    set halo $::env(MACRO_HALO)
+    set widest $::env(CHANNEL_BLOCKAGE_WIDTH)
+
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                           [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+
+    set count 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        # nearest macro to the east that shares some height, else the core's edge
+        set east $core_x1
+        set bottom $y0
+        set top $y1
+        set west_free 1
+        foreach other $boxes {
+            lassign $other ox0 oy0 ox1 oy1
+            if {$oy1 <= $y0 || $oy0 >= $y1} continue
+            if {$ox1 <= $x0} { set west_free 0 }
+            if {$ox0 >= $x1 && $ox0 < $east} {
+                set east $ox0
+                set bottom [expr {max($y0, $oy0)}]
+                set top [expr {min($y1, $oy1)}]
+            }
+        }
+        set edge [expr {$east == $core_x1 ? 0 : $halo}]
+        if {$east - $x1 <= $widest && $east - $x1 > $halo + $edge} {
+            create_blockage -region [list [expr {$x1 + $halo}] $bottom [expr {$east - $edge}] $top] -soft
+            incr count
+        }
+        if {$west_free && $x0 - $core_x0 <= $widest && $x0 - $core_x0 > $halo} {
+            create_blockage -region [list $core_x0 $y0 [expr {$x0 - $halo}] $y1] -soft
+            incr count
+        }
+    }
+    puts "floorplan: $count soft blockages over SRAM channels"
 }

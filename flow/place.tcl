@@ -40,8 +40,10 @@ scan_buffer_tree test_mode $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 global_connect
 
 # placement again with the chains, then the scan enable tree and slew and load repair
+# This pass looks at timing and at the global routes, so that the logic leaves room for the
+# SRAM buses in the channels.
 set start [clock seconds]
-global_placement -density $::env(PLACE_DENSITY) -skip_io -incremental
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -incremental
 puts "place: second global placement took [expr {[clock seconds] - $start}] s"
 
 set start [clock seconds]

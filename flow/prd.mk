@@ -9,9 +9,20 @@ TECH_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.t
 CELL_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SLOW_LIB          = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_NAMES        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_LEFS         = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/lef/$(name).lef)
-SRAM_LIBS         = $(foreach name,$(SRAM_NAMES),$(wildcard $(SKY130_REF)/sky130_sram_macros/lib/$(name)_TT*.lib))
+SRAM_KIT_LEFS     = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/lef/$(name).lef)
+SRAM_KIT_LIBS     = $(foreach name,$(SRAM_NAMES),$(wildcard $(SKY130_REF)/sky130_sram_macros/lib/$(name)_TT*.lib))
+SRAM_KIT_GDS      = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/gds/$(name).gds)
+FAST_LIB          = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_GDS          = $(SKY130_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYER_MAP_TECH    = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+# Run-time copies of the SRAM views: input pins with a gate area for antenna repair, and Liberty
+# without the 0.04 ns pin limit. Every layout stage reads these.
+SRAM_VIEW_DIR     = build/prd/views
+SRAM_LEFS         = $(foreach lef,$(SRAM_KIT_LEFS),$(SRAM_VIEW_DIR)/$(notdir $(lef)))
+SRAM_LIBS         = $(foreach lib,$(SRAM_KIT_LIBS),$(SRAM_VIEW_DIR)/$(notdir $(lib)))
 RC_SETTINGS       = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+EXTRACTION_RULES  = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 SITE              = unithd
 TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
 TIE_CELL          = sky130_fd_sc_hd__conb_1
@@ -38,9 +49,10 @@ ASPECT_RATIO      = 1.6
 CORE_MARGIN       = 10.0
 NORTH_BAND        = 150.0
 MACRO_HALO        = 10.0
-MIN_CHANNEL       = 45.0
+MIN_CHANNEL       = 70.0
 STACK_CHANNEL     = 60.0
-ACC_CHANNEL       = 60.0
+ACC_CHANNEL       = 100.0
+CHANNEL_BLOCKAGE_WIDTH = 80.0
 SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
 SRAM_TOP_PITCH    = 6.9
 SRAM_TOP_OFFSET   = 0.8
@@ -70,3 +82,24 @@ REGION_UTILIZATION_MAX = 0.62
 PLACE_DENSITY     = 0.66
 PLACE_MAX_FANOUT  = 24
 PLACE_SETUP_MARGIN = 0.0
+
+# clock tree
+CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_MAX_SKEW      = 0.15
+CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
+CLOCK_BALANCE_STEP = 0.25
+PORT_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
+CTS_SETUP_MARGIN  = 0.20
+HOLD_MARGIN       = 0.15
+HOLD_DELAY_CELLS  = sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1
+
+# routing
+ROUTE_THREADS     = 8
+ROUTE_SETUP_MARGIN = 0.10
+ROUTE_SLEW_MARGIN = 20
+ROUTE_LAYER_ADJUSTMENTS = met1:0.2 met2:0.15 met3:0.05 met4:0.05
+DIODE_CELL        = sky130_fd_sc_hd__diode_2
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN    = 50
+FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

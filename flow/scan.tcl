@@ -270,7 +270,9 @@ proc scan_buffer_tree {port fanout buffer_cell} {
         for {set group 0} {$group < $groups} {incr group} {
             set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
             set name "${port}_tree_${level}_$group"
-            set buffer [odb::dbInst_create $block $master $name]
+            # The buffer and its output net need names of their own, or a netlist module would
+            # declare one name twice.
+            set buffer [odb::dbInst_create $block $master "${name}_buffer"]
             set net [odb::dbNet_create $block $name]
             [$buffer findITerm X] connect $net
             set sum_x 0.0

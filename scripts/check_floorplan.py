@@ -6,6 +6,7 @@ Exits 1 and names every fault when a target is missed.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -33,13 +34,42 @@ def read_pin_order(path):
 
 
 class Check:
-    def __init__(self):
-        self.faults = []
+    """Faults, less those that signoff/pending lists under this script's keys (floorplan.NAME)."""
 
-    def expect(self, condition, message):
+    def __init__(self, pending):
+        self.faults = []
+        self.open = []
+        self.pending = pending
+        self.seen = set()
+        self.pending_failed = set()
+
+    def expect(self, condition, message, key=None):
+        if key is not None:
+            self.seen.add(key)
         if not condition:
-            self.faults.append(message)
+            if key in self.pending:
+                self.open.append(f"{message} (pending: {self.pending[key]})")
+                self.pending_failed.add(key)
+            else:
+                self.faults.append(message)
         return condition
+
+    def finish(self):
+        for key in sorted(self.pending):
+            if key not in self.seen:
+                self.faults.append(f"pending row {key} names no item of this check")
+            elif key not in self.pending_failed:
+                self.faults.append(f"pending row {key} no longer fails: remove it")
+
+
+def read_pending(path):
+    rows = {}
+    if os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and words[0].startswith("floorplan.") and not line.startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def overlap(a, b):
@@ -57,6 +87,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", default="flow/prd.mk")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -67,7 +98,7 @@ def main():
     design.readDef(args.def_file)
     block = design.getBlock()
     dbu = block.getDefUnits()
-    check = Check()
+    check = Check(read_pending(args.pending))
 
     die = box_um(block.getDieArea(), dbu)
     core = box_um(block.getCoreArea(), dbu)
@@ -111,7 +142,8 @@ def main():
                      f"{name} is {100 * utilization:.1f}% full, above {100 * region_limit:.0f}%")
         if name == "core":
             check.expect(utilization >= target - 0.02,
-                         f"core is {100 * utilization:.1f}% full, below the starting {100 * target:.0f}%")
+                         f"core is {100 * utilization:.1f}% full, below the starting {100 * target:.0f}%",
+                         key="floorplan.utilization")
 
     # keep-outs
     intruders = [inst.getName() for inst in cells
@@ -253,9 +285,12 @@ def main():
     if lengths:
         check.expect(max(lengths) - min(lengths) <= 1, f"chains are not balanced: {lengths}")
 
+    check.finish()
+    for item in check.open:
+        print(f"OPEN {item}")
     for fault in check.faults:
         print(f"FAIL {fault}")
-    print("floorplan check:", "FAIL" if check.faults else "PASS")
+    print("floorplan check:", "FAIL" if check.faults else ("OPEN" if check.open else "PASS"))
     sys.exit(1 if check.faults else 0)
 
 

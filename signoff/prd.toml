@@ -1,4 +1,4 @@
-include = "signoff/prd.limits.toml"
+include = ["signoff/prd.limits.toml", "signoff/prd_power.toml"]
 design = "designs/prd.json"
 
 [files]
@@ -7,11 +7,19 @@ def = "build/prd/final/prd.def"
 gds = "build/prd/final/prd.gds"
 
 # memories
+# The layout reads run-time copies of the kit's LEFs, each input pin with a gate area, so that
+# antenna repair protects the macro inputs.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/prd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/prd/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views ask 0.04 ns of slew on address and mask pins, which no cell of the kit can drive; the constraints hold these pins, like the rest of the design, to 1.0 ns"
 
 # modes
 [[mode]]
