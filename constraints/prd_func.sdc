@@ -57,6 +57,11 @@ set_input_delay {*}$core_outside -max 4.0 $core_other_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_other_inputs
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+# The scan chains carry data only while scan_en is high, which is the shift mode, where these
+# ports are timed. Here scan_en is held low, so scan_in reaches no register and scan_out carries
+# no functional value.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # crossings between the sample and core clocks
 # Every path between the two clocks passes the ingress FIFO's Gray pointers, its held entries, or a
