@@ -35,7 +35,7 @@ the second).
      - Serious
      - The slice skips the gap, the correlator skips the pair across it, and the hop scheduler
        keeps stepping.
-     - long run at 128 repetitions, not in the short bench (not run)
+     - the long run (``make long-run``, in CI): 128 repetitions across the gap and 64 without one
    * - R4
      - Bins fed in order put bin d at FFT input d + 12, which rotated the peak phase (135 degrees at
        k = 2).
@@ -115,5 +115,4 @@ the second).
      - Products are shifted by 18 + log2 Nrep with rounding, so no bin can clip. The threshold is
        in units of power >> 16.
      - formats (1, 2 and 4 repetitions), the correlator's unit bench (every shift, saturation),
-       ``model/check_model.py`` (128 repetitions). No RTL run at 128 repetitions: it does not fit
-       the short bench, and no long run has been made
+       the long run (64 and 128 repetitions), ``model/check_model.py``

@@ -783,9 +783,8 @@ shows up in the reports. The model has its own self-test (``model/check_model.py
        ``rpt_valid`` low during the reset and in the first cycle after it, a beat in the first
        cycle after the reset (dropped) and at the 8th edge (accepted)
    * - smp_reset
-     - a sample reset alone in mid-traffic with a packet in the FIFO, configuration kept, no
-       occasion until a new packet, queued reports delivered, beats in the first cycle and at the
-       8th edge after the reset
+     - a sample reset alone in mid-traffic, configuration kept, no occasion until a new packet,
+       queued reports delivered, beats on the first and the fourth edge after the reset dropped
    * - random1, random2
      - random configurations and traffic from two seeds
 
@@ -793,8 +792,17 @@ The bench passes on RTL with both memory mappings, and a project script checks t
 comes in the same cycle in both. Short project scripts add a scan shift simulation through each
 chain and a four-state simulation in which no control output is unknown after reset.
 
-A long run at 128 repetitions, which crosses the 40 ms gaps and skips the pair across each, is not
-part of the short bench and is not run by it.
+A long run (``make long-run``) is kept out of the twelve bench runs because it simulates 4.2
+million cycles: one carrier at 128 repetitions, which crosses the 40 ms gap and skips the pair
+across it, and one at 64 repetitions, which has no gap. It runs in the four-state simulator in
+about ten seconds, in CI.
+
+Branch coverage of the short runs leaves out, among a few others: saturation of the accumulator
+bins and of the correlation products, periods of 1,280 and 2,560 ms and starts of 128 ms and
+more, the subcarrier wrap of an offset beyond the standard's range, and a lost beat, since the
+ingress FIFO never fills at the specified rates. At 128 repetitions a weak UE (amplitude under
+about 2,000) reads its phase up to 41/4,096 turn off in the model and the RTL alike, because every
+group pair adds only a few LSB to its bin and the rounding of each product adds up.
 
 
 References

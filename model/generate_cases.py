@@ -577,11 +577,11 @@ def case_long128():
 
     # carrier 1: format 0, 128 repetitions with the 40 ms pause after group 255
     config1 = base_config(format=0, period=6, repetitions=7, subcarriers=3, offset=0, cell_id=137, threshold=20)
-    ues1 = [UE.random(rng, 5, 2000, 3, 120.0), UE.random(rng, 22, 1500, 11, -200.0),
-            UE.random(rng, 40, 1200, 15, 60.0)]
+    ues1 = [UE.random(rng, 5, 4500, 3, 120.0), UE.random(rng, 22, 4000, 11, -200.0),
+            UE.random(rng, 40, 3500, 15, 60.0)]
     # carrier 2: format 1, 64 repetitions, which end before any pause
     config2 = base_config(format=1, period=5, repetitions=6, subcarriers=3, offset=0, cell_id=401, threshold=20)
-    ues2 = [UE.random(rng, 9, 1800, 40, -150.0), UE.random(rng, 33, 1300, 57, 250.0)]
+    ues2 = [UE.random(rng, 9, 4500, 40, -150.0), UE.random(rng, 33, 3800, 57, 250.0)]
 
     streams = []
     for carrier, config, ues in ((c1, config1, ues1), (c2, config2, ues2)):

@@ -31,14 +31,19 @@ signoff_step() {
 
 step model python3 model/check_model.py
 step cases_reproduce python3 scripts/check_cases.py
-signoff_step function_prd signoff/prd.toml --only lock,design,bench --out build/signoff/ci_function_prd
-step same_cycle bash scripts/same_cycle.sh
+signoff_step function_prd signoff/prd.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_function_prd
+step same_cycle make same-cycle
+step x_check make x-check
+step long_run make long-run
 step synth_ihp make synth-ihp
 signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/ci_function_prd_ihp
-step place make place
-signoff_step size_prd signoff/prd.toml --only size --out build/signoff/ci_size_prd
-step floorplan_check make check-floorplan
+step flow make final
 signoff_step early_prd signoff/prd.toml --early build/prd/place/prd.def --out build/signoff/ci_early_prd
+step floorplan_check make check-floorplan
+step scan_shift make scan-shift CHECK_NETLIST=build/prd/final/prd.v
+step x_check_final make x-check CHECK_NETLIST=build/prd/final/prd.v
+step equivalence make equivalence
+signoff_step layout_prd signoff/prd.toml --only size,constrained,exceptions,sdc,placement,macros,grid,routing,slack -j 12 --out build/signoff/ci_layout_prd
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -3,6 +3,7 @@
 # four-state simulator, and fails unless both give every report in the same clk cycle.
 set -euo pipefail
 cd "$(dirname "$0")/.."
+simulator=${SIM_RUN:?the simulator comes from tools/tools.mk: run make same-cycle}
 out=build/same_cycle
 mkdir -p "$out"
 
@@ -32,10 +33,10 @@ print(' '.join(arg.split('=', 1)[1] for arg in json.load(open('designs/prd.json'
 
 status=0
 for test in $cases; do
-    poppy sim $sky130_cells -v "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    $simulator $sky130_cells -v "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
         -v "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" $(design_files designs/prd.json) tb/prd_tb.sv \
         --top prd_tb "+test=$test" +trace > "$out/sky130_$test.log" 2>&1 || true
-    poppy sim $ihp_cells -v "$ihp_sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+    $simulator $ihp_cells -v "$ihp_sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
         -v "$ihp_sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" -v "$ihp_sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
         $(design_files designs/prd_ihp.json) tb/prd_tb.sv \
         --top prd_tb "+test=$test" +trace +period_ns=10 > "$out/ihp_$test.log" 2>&1 || true
