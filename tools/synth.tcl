@@ -35,6 +35,9 @@ set_keep_hierarchy $::env(SYNTH_KEEP_MODULES)
 # clock gates
 # The gate with a test enable is used, so that the scan step can hold every gate open in test mode.
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
+# The report FIFO's shift enable comes back from the report arbiter in the north band, and a
+# gate's enable is due before the gate's own early clock, so these registers keep a multiplexer.
+set_clock_gating -except {*u_rpt_fifo*}
 
 read_rtl -top $top {*}$::env(DESIGN_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
@@ -44,7 +47,10 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FUNC)
 # estimate, so cells are timed 10% later than the layout's own derate.
 set_timing_derate -late 1.15 -cell_delay
 
-synthesize -effort medium
+# inner stages and clock gate hints for the equivalence proof
+# Both go to one folder, beside the netlist. They leave the netlist byte for byte as it was.
+synthesize -effort medium -stages $out_dir/hints
+write_hints $out_dir/hints
 
 file mkdir $out_dir
 write_netlist $out_dir/$top.v

@@ -12,3 +12,11 @@ pnr_run      = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(
 # settings that synthesis reads
 SYNTH_SCRIPT     = tools/synth.tcl
 SYNTH_IHP_SCRIPT = tools/synth_ihp.tcl
+
+# The tree builder spends skew on data paths unless its own option bounds it.
+CTS_TOOL_ARGS    = -max_skew $(CTS_MAX_SKEW)
+
+# simulation: the four-state simulator runs the project's own checks (scan shift, unknowns
+# after reset, the comparison of the memory mappings, the long run)
+SIM_TOOL     = poppy
+SIM_RUN      = $(SIM_TOOL) sim --threads 4 --build-threads 4
