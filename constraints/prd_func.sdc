@@ -58,9 +58,12 @@ set_input_delay {*}$core_outside -min 0.0 $core_other_inputs
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # The scan chains carry data only while scan_en is high, which is the shift mode, where these
-# ports are timed. Here scan_en is held low, so scan_in reaches no register and scan_out carries
-# no functional value.
-set_false_path -from [get_ports {scan_in[*]}]
+# ports are timed. Here scan_en is held low, so a register's scan input never reaches its output
+# and scan_in reaches no register: its paths keep only a loose bound, and no hold check, since
+# some chains start in the sample clock's domain.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# scan_out carries the last register of a chain, which has no functional value at the port.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # crossings between the sample and core clocks

@@ -28,10 +28,11 @@ TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
 TIE_CELL          = sky130_fd_sc_hd__conb_1
 
 # Probe and low-power cells are not for this block. Flip-flops with an enable pin are barred
-# because their scan twins are slow, and delay cells are left to hold repair.
+# because their scan twins are slow, and delay cells are left to hold repair. and2_0 abutting an
+# o21ai, buf, clkbuf or a21boi broke the deck's npc.2 spacing 31 times in the first routed GDS.
 DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
                     sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__dlygate* \
-                    sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__dlclkp_*
+                    sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__and2_0
 
 # constraints
 SDC_FUNC          = constraints/prd_func.sdc

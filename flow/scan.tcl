@@ -118,6 +118,53 @@ proc first_stage {inst domain} {
     return 0
 }
 
+# The flop that a synchronizer's first stage feeds, or "" if it feeds anything else as well.
+proc next_stage {inst} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} { return "" }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set load [lindex $loads 0]
+    if {[$load getMTerm] eq "NULL" || [[$load getMTerm] getName] ne "D"} { return "" }
+    if {![is_scan_flop [[$load getInst] getMaster]]} { return "" }
+    return [$load getInst]
+}
+
+# A synchronizer's first stage may feed its second stage and nothing else, so the chain takes
+# the second stage right after the first: the scan path then runs on the functional wire.
+proc keep_stages_together {members} {
+    set position {}
+    set index 0
+    foreach item $members {
+        dict set position [[lindex $item 3] getName] $index
+        incr index
+    }
+    set follow {}
+    foreach item $members {
+        lassign $item group row along inst domain
+        if {![first_stage $inst $domain]} continue
+        set next [next_stage $inst]
+        if {$next ne "" && [dict exists $position [$next getName]]} {
+            dict set follow [$inst getName] [$next getName]
+        }
+    }
+    set moved [dict values $follow]
+    set ordered {}
+    foreach item $members {
+        set name [[lindex $item 3] getName]
+        if {$name in $moved} continue
+        lappend ordered $item
+        while {[dict exists $follow $name]} {
+            set name [dict get $follow $name]
+            lappend ordered [lindex $members [dict get $position $name]]
+        }
+    }
+    return $ordered
+}
+
 proc center_um {inst} {
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDefUnits]
@@ -177,7 +224,7 @@ proc scan_stitch {chain_count lockup_cell buffer_cell} {
 
     set lockups 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set members [lindex $chains $chain]
+        set members [keep_stages_together [lindex $chains $chain]]
 
         # a chain must not end on a synchronizer's first stage
         set last_index [expr {[llength $members] - 1}]

@@ -89,3 +89,9 @@ reason = "held constant by the tester during functional operation"
 module = "fft64_twiddle"
 text = ["6'd17: twiddle", "6'd19: twiddle", "6'd23: twiddle", "6'd25: twiddle", "6'd29: twiddle", "6'd31: twiddle", "6'd32: twiddle", "6'd34: twiddle", "6'd35: twiddle", "6'd37: twiddle", "6'd38: twiddle", "6'd40: twiddle", "6'd41: twiddle", "6'd43: twiddle", "6'd44: twiddle", "6'd46: twiddle", "6'd47: twiddle", "6'd48: twiddle", "6'd49: twiddle", "6'd50: twiddle", "6'd51: twiddle", "6'd52: twiddle", "6'd53: twiddle", "6'd54: twiddle", "6'd55: twiddle", "6'd56: twiddle", "6'd57: twiddle", "6'd58: twiddle", "6'd59: twiddle", "6'd60: twiddle", "6'd61: twiddle", "6'd62: twiddle", "6'd63: twiddle"]
 reason = "twiddle indices that neither multiplier's index n x q reaches"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the sample clock's tree to the core clock's; they hold the shifted bit over the later edge and are transparent to functional operation"
