@@ -25,7 +25,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth views floorplan place cts route final synth-ihp check-floorplan picture pictures pin-order clean ci FORCE
+.PHONY: all synth views floorplan place cts route eco final synth-ihp check-floorplan picture pictures pin-order clean ci FORCE
 all: final
 
 # synthesis
@@ -124,16 +124,37 @@ $(ROUTE_DIR)/$(DESIGN_TOP).odb: $(ROUTE_DIR)/inputs.sha
 
 route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 
+# ECO on the routed design: delay cells ahead of the SRAM inputs and of the slice registers fed
+# from the ingress, hold at both corners in both modes, slew with a margin, antenna repair on the
+# routed wires with a margin, then incremental routes and fill
+ECO_DIR    = $(BUILD)/eco
+ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
+             flow/eco.tcl flow/clock_report.tcl
+ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ECO_WIDE_HOLD_MARGIN) \
+             $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+             $(FILL_CELLS) $(EXTRACTION_RULES) $(THREADS) $(ROUTE_THREADS)
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS),$(ECO_KEY))
+
+$(ECO_DIR)/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.sha
+	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ECO_DIR) \
+	    $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) \
+	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -h "^eco:" $(ECO_DIR)/eco.log
+
+eco: $(ECO_DIR)/$(DESIGN_TOP).odb
+
 # final views: DEF and netlist, then the GDS merged with the cells' and the SRAMs' layouts
 FINAL_DIR    = $(BUILD)/final
-FINAL_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SRAM_LEFS) tools/tools.mk flow/final.tcl flow/gds.py
+FINAL_INPUTS = $(ECO_DIR)/$(DESIGN_TOP).def $(SRAM_LEFS) tools/tools.mk flow/final.tcl flow/gds.py
 FINAL_KEY    = $(TECH_LEF) $(CELL_LEF) $(CELL_GDS) $(SRAM_KIT_GDS) $(LAYER_MAP_TECH) $(FILL_CELLS)
 
-$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$@,$(FINAL_INPUTS),$(FINAL_KEY))
 
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/inputs.sha
-	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(FINAL_DIR) \
+	ECO_DB=$(ECO_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(FINAL_DIR) \
 	    $(call pnr_run,flow/final.tcl,$(FINAL_DIR)/final.log) \
 	    || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
 	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def -rd out=$@ \

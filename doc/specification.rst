@@ -595,6 +595,15 @@ trials decide it from the congestion map and the access to the macro pins. If no
 routes at 56%, the outline grows in small steps and the starting utilization is listed as a miss
 with its figure.
 
+The first global route decided it against the plan. At 56% (die 3,077 x 1,934 um, upper channels
+of about 52 um, 60 um between each pair of accumulator banks), 2,731 nets had to cross between the
+two macro rows of a column over 2,314 free tracks, and 8% of the die overflowed. The channels then
+grew to 70 um in the upper row and 100 um between the accumulator banks, with soft placement
+blockages over every channel of 80 um or less. That routes with no violation, on a die of 3,199 x
+2,010 um (6.43 mm\ :sup:`2`, still under 7), but leaves the core 46.4% full after placement. The
+starting utilization is therefore a listed miss, recorded in the runs table with the congestion
+that decided it.
+
 Vertically the band (150 um in the first arrangement), the stacked 256x32 pair (795 um) and the
 turned accumulator banks (683 um) leave about 258 um of the 1,886 um core height for the band
 between the rows and the south margin.

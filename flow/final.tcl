@@ -2,7 +2,7 @@
 
 read_liberty $::env(SLOW_LIB)
 foreach lib $::env(SRAM_LIBS) { read_liberty $lib }
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 
 check_placement
 report_design_area

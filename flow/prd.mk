@@ -104,3 +104,11 @@ DIODE_CELL        = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN    = 50
 FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# ECO on the routed design
+# The sign-off reads the hold paths into the SRAMs and from the ingress into the slices up to
+# 0.17 ns, and slew about 15% worse than the extracted wires of the flow, hence these margins.
+ECO_WIDE_HOLD_MARGIN = 0.25
+ECO_SLEW_MARGIN   = 20
+ECO_ROUNDS        = 5
+ECO_ANTENNA_MARGIN = 20

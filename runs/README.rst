@@ -46,5 +46,26 @@ typical-only view, so every slack here is an estimate.
      - not routed
      - 89,020 cells, 58.5% of the free core
 
+   * - route-1
+     - 2da227e
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 8% of the die over capacity
+     - not routed
+     - 58.5% of the free core
+   * - route-2, signoff-1
+     - ced6558, b1a5b80
+     - detailed route, GDS, whole sign-off run
+     - +0.43 (sign-off, extracted)
+     - 0.00
+     - -0.21 (ss), -0.065 (ff)
+     - none
+     - 0 router, 31 npc.2 in the GDS
+     - 109,729 placed cells, 1.17 mm2, 46.4% of the free core
+
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
+``route-1`` and ``route-2`` are in `routing.rst <routing.rst>`_, and the whole sign-off run on
+``route-2`` in `signoff-1.rst <signoff-1.rst>`_.

@@ -1,0 +1,268 @@
+# ECO on the routed prd: hold, slew and antenna repair at both corners in both modes
+
+source $::env(FLOW_DIR)/clock_report.tcl
+
+# Endpoints of one scene under a slack, as a dict of pin name and slack.
+proc endpoint_slacks {side scene limit {count 1000000} {options {}}} {
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -format end \
+        -group_path_count $count -endpoint_path_count 1 -slack_max $limit -digits 3 {*}$options]
+    set slacks {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> pin slack]} continue
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} { dict set slacks $pin $slack }
+    }
+    return $slacks
+}
+
+proc report_figures {label} {
+    foreach scene $::scenes {
+        set line [format "eco: %-7s %-11s" $label $scene]
+        foreach side {max min} {
+            set worst [tcl::mathfunc::min {*}[dict values [endpoint_slacks $side $scene 1e9 1]]]
+            set failing [dict values [endpoint_slacks $side $scene 0]]
+            set total [expr {[llength $failing] ? [tcl::mathop::+ {*}$failing] : 0.0}]
+            append line [format "  %s worst %7.3f tns %7.3f ends %4d" \
+                [dict get {max setup min hold} $side] $worst $total [llength $failing]]
+        }
+        with_output_to_variable text [list report_check_types -max_slew -violators -scenes $scene]
+        append line [format "  slew %3d" [regexp -all {\(VIOLATED\)} $text]]
+        puts $line
+    }
+}
+
+# Worst slew against its limit over all scenes, as the used share of the limit.
+proc worst_slew_share {} {
+    set worst 0.0
+    foreach scene $::scenes {
+        with_output_to_variable text [list report_check_types -max_slew -max_count 1 -scenes $scene -digits 3]
+        foreach line [split $text \n] {
+            if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> limit slew]} {
+                set worst [expr {max($worst, $slew / $limit)}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+# Placement and connections before a round of edits
+proc begin_edits {} {
+    set block [ord::get_db_block]
+    set ::placed {}
+    foreach inst [$block getInsts] {
+        dict set ::placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+    }
+    set ::connected {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::connected [$net getName] [net_pins $net]
+    }
+    global_route -start_incremental
+}
+
+# Legalisation moves only new and resized cells: every other cell goes back to where it was and
+# is locked meanwhile. Nets whose pins were added, removed, resized or moved are then routed
+# again from scratch, and the timer gets the new wires.
+proc finish_edits {} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::placed $name]} continue
+        lassign [dict get $::placed $name] master location status
+        if {$master ne [$inst getMaster]} continue
+        $inst setLocation {*}$location
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst $status
+    }
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    detailed_placement
+    foreach {inst status} $locked { $inst setPlacementStatus $status }
+    check_placement -verbose
+    global_connect
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::placed $name]} {
+            lassign [dict get $::placed $name] master location
+            if {$master eq [$inst getMaster] && $location eq [$inst getLocation]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::connected $name] || [dict get $::connected $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [dict size $changed] nets routed again"
+
+    global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/congestion.rpt
+    route_in_detail
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+}
+
+proc route_in_detail {} {
+    set start [clock seconds]
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $::env(RESULT_DIR)/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set_thread_count $::env(THREADS)
+    puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+}
+
+# Slew and load with a margin, then hold at all four scenes. As in routing, the scan enable and
+# test mode trees are repaired with case analysis lifted.
+proc repair_slew_and_hold {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+}
+
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db $::env(ROUTE_DB)
+
+# Shift mode gets scenes of its own, so that it is timed and repaired as well.
+set_mode func
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) {*}$::env(SRAM_LIBS)]
+define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) {*}$::env(SRAM_LIBS)]
+set_mode func
+set scenes {slow fast shift_slow shift_fast}
+
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach item $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    lassign [split $item :] layer share
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# timing on the routed wires
+set eco_start [clock seconds]
+set_extraction_rules_file $::env(EXTRACTION_RULES)
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+report_figures before
+check_antennas
+
+remove_fillers
+
+# first round: delay cells, diodes, slew and hold
+begin_edits
+
+# Paths that the sign-off reads worse than these wires do: into the SRAMs, whose view is typical
+# only (about 0.1 ns at the slow corner), and from the ingress into the slices, across branches of
+# the clock tree (about 0.17 ns at the fast corner). Their end pins get delay cells up to a wider
+# margin, ahead of the general repair.
+set sram_inputs {}
+set ingress_registers {}
+foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] ni $::env(SRAM_NAMES)} continue
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![regexp {/clk[0-9]$} [get_full_name $pin]]} { lappend sram_inputs $pin }
+    }
+}
+foreach inst [all_registers -cells] {
+    if {[string match u_ingress/* [get_full_name $inst]]} { lappend ingress_registers $inst }
+}
+set margin $::env(ECO_WIDE_HOLD_MARGIN)
+set delay_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
+set delay_cells {}
+for {set pass 0} {$pass < 3} {incr pass} {
+    set short {}
+    foreach scene $scenes {
+        dict for {pin slack} [endpoint_slacks min $scene $margin 1000000 [list -to $sram_inputs]] {
+            dict set short $pin 1
+        }
+        dict for {pin slack} [endpoint_slacks min $scene $margin 1000000 [list -from $ingress_registers]] {
+            if {[string match g_slice* $pin]} { dict set short $pin 1 }
+        }
+    }
+    if {![dict size $short]} break
+    puts "eco: pass $pass, [dict size $short] pins under $margin ns of hold slack"
+    foreach pin [dict keys $short] {
+        lappend delay_cells [insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell \
+            -buffer_name eco_hold -net_name eco_hold]
+    }
+}
+set_dont_touch $delay_cells
+
+repair_slew_and_hold
+unset_dont_touch $delay_cells
+finish_edits
+report_figures round1
+
+# Later rounds for what the new wires still leave, mostly nets that detour round the SRAMs
+set limit [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set missed 0
+    foreach scene $scenes { incr missed [dict size [endpoint_slacks min $scene 0]] }
+    set share [worst_slew_share]
+    puts [format "eco: round %d, %d hold misses, worst slew at %.2f of its limit" $round $missed $share]
+    if {!$missed && $share <= $limit} break
+    begin_edits
+    repair_slew_and_hold
+    finish_edits
+    report_figures round$round
+}
+
+# antennas on the routed wires
+# The sign-off's antenna check reads some nets up to about 6% over the limit where the router's
+# own rules leave them just under, so the detailed routes are repaired with a margin.
+repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+global_connect
+route_in_detail
+check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing on the new wires, both modes at both corners
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+report_clock_arrivals $::env(RESULT_DIR)/clock_arrival.rpt
+report_design_area
+foreach scene $scenes { report_corner_slack $scene }
+report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -format end
+report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_figures after
+puts [format "eco: worst slew at %.2f of its limit" [worst_slew_share]]
+
+# The router's check of the finished layout must find nothing.
+detailed_route -check_only -output_drc $::env(RESULT_DIR)/drc.rpt
+set violations [regexp -all -line {violation type} [read [open $::env(RESULT_DIR)/drc.rpt]]]
+puts "eco: $violations routing violations, took [expr {[clock seconds] - $eco_start}] s"
+if {$violations > 0 || [file size $::env(RESULT_DIR)/drc.rpt] > 0} {
+    write_db $::env(RESULT_DIR)/prd_violations.odb
+    error "detailed route left $violations violations"
+}
+write_db $::env(RESULT_DIR)/prd.odb
+write_def $::env(RESULT_DIR)/prd.def
