@@ -252,3 +252,15 @@ $(EQUIV_PLACED): $(PLACE_DIR)/$(DESIGN_TOP).def
 power-sources: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(OPENROAD) -python -exit flow/power_sources.py $(FINAL_DIR)/$(DESIGN_TOP).def signoff/prd_power.toml \
 	    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+# the whole sign-off of both configurations and the project's own checks, from a clean build
+.PHONY: signoff
+signoff: final synth-ihp
+	signoff run signoff/prd.toml --out build/signoff/prd
+	signoff run signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/prd_ihp
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
+	$(MAKE) x-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
+	$(MAKE) same-cycle
+	$(MAKE) long-run
+	$(MAKE) equivalence

@@ -43,7 +43,7 @@ step floorplan_check make check-floorplan
 step scan_shift make scan-shift CHECK_NETLIST=build/prd/final/prd.v
 step x_check_final make x-check CHECK_NETLIST=build/prd/final/prd.v
 step equivalence make equivalence
-signoff_step layout_prd signoff/prd.toml --only size,constrained,exceptions,sdc,placement,macros,grid,routing,slack -j 12 --out build/signoff/ci_layout_prd
+signoff_step layout_prd signoff/prd.toml --only size,constrained,exceptions,sdc,placement,macros,grid,routing,antenna,slack,electrical -j 12 --out build/signoff/ci_layout_prd
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
