@@ -65,7 +65,18 @@ typical-only view, so every slack here is an estimate.
      - 0 router, 31 npc.2 in the GDS
      - 109,729 placed cells, 1.17 mm2, 46.4% of the free core
 
+   * - eco, signoff-2
+     - 59f456a
+     - ECO on the routed design, GDS, whole sign-off run
+     - -0.145 (4 endpoints)
+     - -0.27
+     - +0.12
+     - none
+     - 0 router, DRC and LVS clean
+     - 90,484 synthesized and 113,197 placed cells, 1.18 mm2, 46.4% of the free core
+
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
 ``route-1`` and ``route-2`` are in `routing.rst <routing.rst>`_, and the whole sign-off run on
-``route-2`` in `signoff-1.rst <signoff-1.rst>`_.
+``route-2`` in `signoff-1.rst <signoff-1.rst>`_; the ECO stage and the second whole run in
+`signoff-2.rst <signoff-2.rst>`_. ``layout.png`` is the routed layout of signoff-2.

@@ -13,8 +13,8 @@ The routed layout: three slice columns west to east, each with its tone store (t
 symbol buffer and the third accumulator bank in the upper row, and two accumulator banks in the
 lower row; all 221 pins on the north edge; met5 power straps across the die.
 
-**The design is not signed off.** The last whole sign-off run ends `SIGNOFF FAIL` on three
-checks, listed with their figures in `signoff/pending` and below.
+**The design is not signed off.** The last whole sign-off run passes 26 checks and fails three
+(slack, electrical, antenna), each listed with its figure in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -26,12 +26,12 @@ are estimates.
 |---|---|---|---|
 | Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup -0.145 ns on 4 endpoints of slice 2's correlator rounding, func at ss; every other mode and corner met | open |
 | Hold | no negative slack, ss to ff | met in both modes at all three corners | met |
-| Size | about 86,000 cells, 15 SRAMs | 89,980 synthesized cells, 15 SRAMs | met |
+| Size | about 86,000 cells, 15 SRAMs | 90,484 synthesized cells (113,197 placed with taps, tree, repair and ECO cells), 15 SRAMs | met |
 | Outline | 1.6:1, long edge north, under 7 mm2 | 3,199 x 2,010 um (1.59:1), 6.43 mm2 | met |
 | Starting utilization | 56%, whole core and each region | 46.4% after placement (regions 45.8 to 47.0%): channels widened to route | open (listed) |
 | Pins | every interface on the north edge, in order | 221 pins on the north edge in the pin-order file's order | met |
 | Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations, LVS clean | met |
-| Static IR drop | 3% per rail | see signoff-2 in runs/ | see runs |
+| Static IR drop | 3% per rail, 5 and 3 mW per SRAM | 1.10% (19.9 mV), fed at both ends of every met5 strap; 199 mW in all, 136 mW of it the SRAMs' estimate | met |
 | Report latency | at most 4,000 cycles | 3,739 cycles | met |
 | Lost beats | 0 at full rate | 0 | met |
 | Scan | full scan, eight chains | 20,284 scan flops in 8 chains of 2,535 or 2,536, 4 lockup latches; shift simulation passes | met |
@@ -50,7 +50,8 @@ Closed:
   the synthesized and final netlists from random starts; coverage (90% of lines and branches) and
   mutants (26 of 30, 18 of 20 in control logic) pass.
 - The flow from synthesis through placement, clock tree, routing, a scripted ECO stage and the
-  GDS; equivalence of every netlist with the RTL; LVS, crossings, structure and constraints.
+  GDS; equivalence of every netlist with the RTL; DRC and LVS clean; crossings, structure,
+  constraints, clocks, IR drop and power.
 - The project's own checks: the floorplan check, the scan shift through every chain, the
   four-state check after reset, the same-cycle comparison of the mappings, and the long run at 64
   and 128 repetitions.
