@@ -252,7 +252,7 @@ def compress(raw):
     return out
 
 
-# stimulus helpers
+# stimulus building blocks
 
 def base_config(**fields):
     values = dict(enable=1, format=0, period=0, start=0, repetitions=0, subcarriers=3, offset=0,
