@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
 # Runs every bench case on the RTL with the sky130 and with the IHP memory mapping, in the
 # four-state simulator, and fails unless both give every report in the same clk cycle.
+#
+# Seen to fail, exit 1, on a copy whose IHP 256x32 wrapper gave port 1 data a cycle late: the
+# core_reset run failed with the IHP mapping and its reports differed from the sky130 ones.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 simulator=${SIM_RUN:?the simulator comes from tools/tools.mk: run make same-cycle}
