@@ -269,7 +269,9 @@ module corr (
     end
 
     // round-half-up constant 2^(17 + log2 repetitions)
-    wire signed [34:0] round_bit = 35'sd131072 <<< shift_select;
+    // It is registered, since the shift and the add did not fit one cycle at ss. shift_select
+    // changes only at a pass start, and the first total reaches stage 8 seven cycles later.
+    reg signed [34:0] round_bit;
     wire signed [34:0] shifted_re = rounded_re >>> (5'd18 + {2'b00, shift_select});
     wire signed [34:0] shifted_im = rounded_im >>> (5'd18 + {2'b00, shift_select});
     wire re_fits = (shifted_re[34:15] == {20{1'b0}}) | (shifted_re[34:15] == {20{1'b1}});
@@ -301,6 +303,7 @@ module corr (
             total_im <= total_im + {{2{term_im[32]}}, term_im};
         end
 
+        round_bit <= 35'sd131072 <<< shift_select;
         rounded_re <= total_re + round_bit;
         rounded_im <= total_im + round_bit;
 

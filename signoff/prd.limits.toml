@@ -86,6 +86,8 @@ max = 4000
 figure = "bench_lost_beats"
 max = 0
 
+# the 1.6:1 outline at 56% starting utilization: 3,077 x 1,934 um from the area synthesized at
+# RTL freeze, with room for a few hundred flip-flops more
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5960000
