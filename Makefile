@@ -25,7 +25,7 @@ define content_stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth views floorplan place cts route eco final synth-ihp check-floorplan picture pictures pin-order clean ci FORCE
+.PHONY: all synth views floorplan place cts route eco final synth-ihp check-floorplan trial-route picture pictures pin-order clean ci FORCE
 all: final
 
 # synthesis
@@ -55,7 +55,7 @@ views: $(SRAM_LEFS) $(SRAM_LIBS)
 
 # floorplan: outline, SRAMs, keep-outs, taps, pins, scan flops, power grid
 FLOORPLAN_DIR    = $(BUILD)/floorplan
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) flow/prd.mk tools/tools.mk \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) flow/prd.mk tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
                    $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SRAM_LEFS) $(SRAM_LIBS) FORCE
@@ -108,9 +108,9 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 # routing: global route, antenna repair, detailed route, timing at both corners, fill
 ROUTE_DIR    = $(BUILD)/route
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-               flow/route.tcl flow/clock_report.tcl
+               flow/route.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl
 ROUTE_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
-               $(DIODE_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(FILL_CELLS) $(EXTRACTION_RULES) $(ROUTE_THREADS)
+               $(DIODE_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(ROUTE_THREADS)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$@,$(ROUTE_INPUTS),$(ROUTE_KEY))
@@ -129,10 +129,10 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 # routed wires with a margin, then incremental routes and fill
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-             flow/eco.tcl flow/clock_report.tcl
-ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ECO_WIDE_HOLD_MARGIN) \
+             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl
+ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
              $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
-             $(FILL_CELLS) $(EXTRACTION_RULES) $(THREADS) $(ROUTE_THREADS)
+             $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$@,$(ECO_INPUTS),$(ECO_KEY))

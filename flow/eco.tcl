@@ -1,6 +1,7 @@
 # ECO on the routed prd: hold, slew and antenna repair at both corners in both modes
 
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 # Endpoints of one scene under a slack, as a dict of pin name and slack.
 proc endpoint_slacks {side scene limit {count 1000000} {options {}}} {
@@ -110,7 +111,7 @@ proc finish_edits {} {
 
     global_route -end_incremental -congestion_report_file $::env(RESULT_DIR)/congestion.rpt
     route_in_detail
-    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+    extract_corners $::scenes
 }
 
 proc route_in_detail {} {
@@ -122,14 +123,16 @@ proc route_in_detail {} {
     puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
 }
 
-# Slew and load with a margin, then hold at all four scenes. As in routing, the scan enable and
-# test mode trees are repaired with case analysis lifted.
-proc repair_slew_and_hold {} {
+# Slew and load with a margin, setup, then hold at all four scenes. Hold repair gives no setup
+# slack away. As in routing, the scan enable and test mode trees are repaired with case analysis
+# lifted.
+proc repair_slew_setup_hold {} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     read_sdc $::env(SDC_FUNC)
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
 }
 
 define_corners slow fast
@@ -166,55 +169,15 @@ foreach item $::env(ROUTE_LAYER_ADJUSTMENTS) {
 
 # timing on the routed wires
 set eco_start [clock seconds]
-set_extraction_rules_file $::env(EXTRACTION_RULES)
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+extract_corners $scenes
 report_figures before
 check_antennas
 
 remove_fillers
 
-# first round: delay cells, diodes, slew and hold
+# first round
 begin_edits
-
-# Paths that the sign-off reads worse than these wires do: into the SRAMs, whose view is typical
-# only (about 0.1 ns at the slow corner), and from the ingress into the slices, across branches of
-# the clock tree (about 0.17 ns at the fast corner). Their end pins get delay cells up to a wider
-# margin, ahead of the general repair.
-set sram_inputs {}
-set ingress_registers {}
-foreach inst [get_cells -hierarchical *] {
-    if {[get_property $inst ref_name] ni $::env(SRAM_NAMES)} continue
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-        if {![regexp {/clk[0-9]$} [get_full_name $pin]]} { lappend sram_inputs $pin }
-    }
-}
-foreach inst [all_registers -cells] {
-    if {[string match u_ingress/* [get_full_name $inst]]} { lappend ingress_registers $inst }
-}
-set margin $::env(ECO_WIDE_HOLD_MARGIN)
-set delay_cell [lindex $::env(HOLD_DELAY_CELLS) 0]
-set delay_cells {}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set short {}
-    foreach scene $scenes {
-        dict for {pin slack} [endpoint_slacks min $scene $margin 1000000 [list -to $sram_inputs]] {
-            dict set short $pin 1
-        }
-        dict for {pin slack} [endpoint_slacks min $scene $margin 1000000 [list -from $ingress_registers]] {
-            if {[string match g_slice* $pin]} { dict set short $pin 1 }
-        }
-    }
-    if {![dict size $short]} break
-    puts "eco: pass $pass, [dict size $short] pins under $margin ns of hold slack"
-    foreach pin [dict keys $short] {
-        lappend delay_cells [insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_cell \
-            -buffer_name eco_hold -net_name eco_hold]
-    }
-}
-set_dont_touch $delay_cells
-
-repair_slew_and_hold
-unset_dont_touch $delay_cells
+repair_slew_setup_hold
 finish_edits
 report_figures round1
 
@@ -222,19 +185,22 @@ report_figures round1
 set limit [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
 for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set missed 0
-    foreach scene $scenes { incr missed [dict size [endpoint_slacks min $scene 0]] }
+    foreach scene $scenes {
+        incr missed [dict size [endpoint_slacks min $scene 0]]
+        incr missed [dict size [endpoint_slacks max $scene 0]]
+    }
     set share [worst_slew_share]
-    puts [format "eco: round %d, %d hold misses, worst slew at %.2f of its limit" $round $missed $share]
+    puts [format "eco: round %d, %d setup and hold misses, worst slew at %.2f of its limit" $round $missed $share]
     if {!$missed && $share <= $limit} break
     begin_edits
-    repair_slew_and_hold
+    repair_slew_setup_hold
     finish_edits
     report_figures round$round
 }
 
 # antennas on the routed wires
-# The sign-off's antenna check reads some nets up to about 6% over the limit where the router's
-# own rules leave them just under, so the detailed routes are repaired with a margin.
+# The router reads the same antenna rules as the sign-off. A small margin covers the wires that
+# the repair's own reroutes add.
 repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
 global_connect
 route_in_detail
@@ -246,7 +212,7 @@ global_connect
 check_placement -verbose
 
 # timing on the new wires, both modes at both corners
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+extract_corners $scenes
 report_clock_arrivals $::env(RESULT_DIR)/clock_arrival.rpt
 report_design_area
 foreach scene $scenes { report_corner_slack $scene }

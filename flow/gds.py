@@ -13,6 +13,12 @@ PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 
 
+# KLayout ends with status 0 on sys.exit with a message, so failures print and exit with 1.
+def fail(message):
+    print(f"gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 def paths(text):
     return [os.path.abspath(path) for path in text.split()]
 
@@ -38,12 +44,12 @@ layout.read(os.path.abspath(def_file), options)
 
 tops = layout.top_cells()
 if len(tops) != 1:
-    sys.exit(f"gds: {len(tops)} top cells, expected one")
+    fail(f"{len(tops)} top cells, expected one")
 top = tops[0]
 
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
-    sys.exit(f"gds: no layout for {len(missing)} cells, such as {missing[0]}")
+    fail(f"no layout for {len(missing)} cells, such as {missing[0]}")
 
 # The DEF reader puts the block's pins on the pin datatype only. Copied to the drawing datatype
 # they are metal, so the wires that end on them are joined in the GDS too.

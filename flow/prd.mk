@@ -5,8 +5,11 @@ THREADS           = 4
 
 # kit
 SKY130_REF        = $(PDK_ROOT)/sky130A/libs.ref
-TECH_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF          = $(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The layout reads the platform's technology and cell LEFs, which the sign-off reads too. The
+# kit's cell LEF gives other antenna areas, so the router's repair missed nets that sign-off flags.
+PLATFORM_DIR      = $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 SLOW_LIB          = $(SKY130_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM_NAMES        = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT_LEFS     = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/lef/$(name).lef)
@@ -21,8 +24,14 @@ LAYER_MAP_TECH    = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 SRAM_VIEW_DIR     = build/prd/views
 SRAM_LEFS         = $(foreach lef,$(SRAM_KIT_LEFS),$(SRAM_VIEW_DIR)/$(notdir $(lef)))
 SRAM_LIBS         = $(foreach lib,$(SRAM_KIT_LIBS),$(SRAM_VIEW_DIR)/$(notdir $(lib)))
-RC_SETTINGS       = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-EXTRACTION_RULES  = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+RC_SETTINGS       = $(PLATFORM_DIR)/setRC.tcl
+
+# Extraction as in sign-off: maximum RC at the slow corner, minimum at the fast one, and the via
+# resistances of the kit's technology LEF, which the platform's LEF leaves out.
+EXTRACTION_RULES_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+EXTRACTION_RULES_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+EXTRACTION_RULES  = $(EXTRACTION_RULES_SLOW) $(EXTRACTION_RULES_FAST)
+VIA_RESISTANCE    = mcon:9.3 via:4.5 via2:3.41 via3:3.41 via4:0.38
 SITE              = unithd
 TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
 TIE_CELL          = sky130_fd_sc_hd__conb_1
@@ -106,9 +115,10 @@ ANTENNA_MARGIN    = 50
 FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # ECO on the routed design
-# The sign-off reads the hold paths into the SRAMs and from the ingress into the slices up to
-# 0.17 ns, and slew about 15% worse than the extracted wires of the flow, hence these margins.
-ECO_WIDE_HOLD_MARGIN = 0.25
-ECO_SLEW_MARGIN   = 20
+# Its timing reads the same extraction as the sign-off and agreed with it within 10 ps on the
+# layout of signoff-2, so the margins only cover the last reroutes.
+ECO_SETUP_MARGIN  = 0.03
+ECO_HOLD_MARGIN   = 0.03
+ECO_SLEW_MARGIN   = 5
 ECO_ROUNDS        = 5
-ECO_ANTENNA_MARGIN = 20
+ECO_ANTENNA_MARGIN = 10

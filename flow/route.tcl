@@ -1,6 +1,7 @@
 # Routing of prd: global route, antenna repair, detailed route, timing at both corners, fill
 
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/extract.tcl
 
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
@@ -93,8 +94,7 @@ write_db $::env(RESULT_DIR)/prd.odb
 write_def $::env(RESULT_DIR)/prd.def
 
 # timing on extracted wires, functional mode at both corners
-set_extraction_rules_file $::env(EXTRACTION_RULES)
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) -for_timing
+extract_corners {slow fast}
 report_clock_arrivals $::env(RESULT_DIR)/clock_arrival.rpt
 report_clock_skew
 report_clock_latency
