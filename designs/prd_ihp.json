@@ -64,7 +64,10 @@
       "+test=core_reset",
       "+test=smp_reset",
       "+test=random1",
-      "+test=random2"
+      "+test=random2",
+      "+test=clock_stop",
+      "+test=test_reset",
+      "+test=reenable"
     ]
   },
   "spec": "doc/specification.rst",

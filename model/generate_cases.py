@@ -104,14 +104,17 @@ class Carrier:
         return self.until(self.next_start(), spacing)
 
     def occasion(self, ues, sigma, rng, spacing=FAST, length=None):
+        beats = occasion_beats(self.config, self.samples, ues, sigma, rng, length)
+        return self.occasion_of(beats, ues, spacing, complete=length is None)
+
+    def occasion_of(self, beats, ues=(), spacing=FAST, complete=True):
         config = self.config
-        beats = occasion_beats(config, self.samples, ues, sigma, rng, length)
         items = [self.sample(word, spacing) for word in beats]
         for index in model.symbol_ends(config.format, config.repetitions):
             if index < len(items):
                 items[index].symbol_end = 1
-        return items, {'carrier': self.index, 'first': items[0], 'config': config, 'ues': ues,
-                       'complete': length is None}
+        return items, {'carrier': self.index, 'first': items[0], 'config': config, 'ues': list(ues),
+                       'complete': complete}
 
 
 class Builder:
@@ -127,6 +130,7 @@ class Builder:
         self.not_before = 0
         self.ready_level = None
         self.records = []
+        self.test_mode = 0
 
     def event(self, opcode, time, flags=0, data=0):
         gap = time - self.time
@@ -182,11 +186,12 @@ class Builder:
     def wait(self, cycles):
         self.not_before = max(self.not_before, self.time + cycles)
 
-    def reset(self, opcode, length=RESET_LENGTH):
+    def reset(self, opcode, length=RESET_LENGTH, clock_stop=False):
+        """A reset; with clock_stop the bench holds clk low over it (core reset only)."""
         time = max(self.time, self.not_before)
         if self.bus_last is not None:
             time = max(time, self.bus_last + RESET_QUIET)
-        self.event(opcode, time, data=length)
+        self.event(opcode, time, flags=int(clock_stop), data=length)
         self.time = time + length
         self.not_before = self.time + RESET_MARGIN + 4
 
@@ -538,6 +543,148 @@ def case_smp_reset():
     return builder
 
 
+def pack_beat(antennas):
+    data = 0
+    for antenna, (re, im) in enumerate(antennas):
+        data |= ((re & 0xffff) | ((im & 0xffff) << 16)) << (32 * antenna)
+    return data
+
+
+def impulse_beats(config, tones):
+    """An occasion whose only samples are one impulse at the start of each group's first symbol,
+    so that every bin of group g holds tones[g][antenna] exactly."""
+    beats = []
+    for group in tones:
+        for sample in range(model.group_samples(config.format)):
+            impulse = sample == config.cp_samples
+            beats.append(pack_beat([(64 * re, 64 * im) for re, im in group]) if impulse else 0)
+    return beats
+
+
+# The first pass sums conj(previous) x current over the antennas to 2^17 - 1 in the real part,
+# half an LSB below the step of round_shift(x, 18), and to about 2^18 in the imaginary part. Every
+# candidate then gets one bin of (0, 1), and an error of one in the sum would make it (1, 1).
+BOUNDARY_TONES = [[(180, 0), (181, 0), (180, 0), (180, 0)],
+                  [(172, 362), (211, 362), (172, 362), (172, 362)],
+                  [(0, 0)] * 4,
+                  [(0, 0)] * 4]
+
+
+def fifo_entries(builder):
+    """Beats written into the ingress FIFO so far: every beat but carrier 3's and dropped ones."""
+    return sum(1 for opcode, _, flags, _ in builder.raw
+               if opcode == model.OP_BEAT and (flags & 3) != 3 and not flags & 16)
+
+
+def stale_packets(builder, carrier, config):
+    """Eight packets, so that every ingress FIFO entry holds one when the core reset comes."""
+    items = []
+    for _ in range(8):
+        items += carrier.packet(config, sfn=3)
+    builder.merge(items)
+    # A read pointer at a multiple of 16 would leave nothing to read again after the reset, so
+    # the case would no longer show a FIFO that is not flushed.
+    assert 1 <= fifo_entries(builder) % 16 <= 13, fifo_entries(builder)
+
+
+def near_frame(carrier, before=20):
+    """Skip the samples lost around a reset up to shortly before the next frame beat."""
+    carrier.skip(carrier.next_frame(carrier.samples + before) - before - carrier.samples)
+
+
+def case_clock_stop():
+    rng = random.Random(909)
+    builder = Builder()
+    builder.ready(1, 4)
+    # SFN 3 at a frame beat puts the 32 ms start of a 40 ms period 480 samples later
+    quick = dict(period=0, start=2)
+    c0 = Carrier(0, 3, 0)
+    c1 = Carrier(1, 3, 30)
+    c2 = Carrier(2, 3, 60)
+    config0 = base_config(format=0, subcarriers=0, cell_id=31, threshold=14, **quick)
+    config2 = base_config(format=0, subcarriers=0, cell_id=32, threshold=14, **quick)
+    s0 = c0.packet(config0) + c0.to_occasion()
+    items0, _ = c0.occasion(random_ues(rng, config0, 2), 100, rng)
+    s2 = c2.packet(config2) + c2.to_occasion()
+    items2, _ = c2.occasion(random_ues(rng, config2, 2), 100, rng)
+
+    # Carrier 2 ends group 1 and carrier 0 its symbol 1 of group 1 so that, when clk stops, slice
+    # 2 is in its correlation pass with r_valid high and slice 0's FFT is sending outputs.
+    symbol_end = model.group_base(0, 1) + 16 + 2 * 64
+    builder.merge(s0 + items0[:symbol_end - 1], s2 + items2[:model.group_base(0, 2)])
+    builder.wait(52)
+    builder.merge(items0[symbol_end - 1:symbol_end])
+
+    # Packets of carrier 1 fill the FIFO; any of them read again after the reset would start an
+    # occasion of carrier 1, which no later packet configures.
+    stale_packets(builder, c1, base_config(format=0, subcarriers=0, cell_id=33, threshold=0, **quick))
+    builder.reset(model.OP_CORE_RESET, clock_stop=True)
+    for carrier in (c0, c1, c2):
+        near_frame(carrier)
+
+    # carrier 0: antenna sums on the correlator's rounding step; carrier 2: format 1 with two UEs
+    new0 = base_config(format=0, subcarriers=0, cell_id=34, threshold=0, **quick)
+    s0 = c0.packet(new0, sfn=3) + c0.to_occasion()
+    items, record = c0.occasion_of(impulse_beats(new0, BOUNDARY_TONES))
+    builder.occasion(record)
+    s0 += items + c0.zeros(4)
+    new2 = base_config(format=1, subcarriers=0, offset=24, cell_id=35, threshold=14, **quick)
+    s2 = c2.packet(new2, sfn=7) + c2.to_occasion()
+    items, record = c2.occasion(random_ues(rng, new2, 2), 100, rng)
+    builder.occasion(record)
+    s2 += items + c2.zeros(4)
+    s1 = c1.until(c1.next_frame(c1.samples) + 480 + model.occasion_samples(0, 0) + 20)
+    builder.merge(s0, s1, s2)
+    return builder
+
+
+def case_test_reset():
+    rng = random.Random(1010)
+    builder = Builder()
+    builder.test_mode = 1
+    builder.ready(1, 4)
+    quick = dict(period=0, start=2)
+    c0 = Carrier(0, 3, 0)
+    c1 = Carrier(1, 3, 30)
+
+    # test_mode takes the reset synchronizers out, so this reset acts with no clk edge at all
+    stale_packets(builder, c1, base_config(format=0, subcarriers=0, cell_id=41, threshold=0, **quick))
+    builder.reset(model.OP_CORE_RESET, clock_stop=True)
+    for carrier in (c0, c1):
+        near_frame(carrier)
+
+    config = base_config(format=0, subcarriers=1, offset=6, cell_id=42, threshold=14, **quick)
+    s0 = c0.packet(config, sfn=3) + c0.to_occasion()
+    items, record = c0.occasion(random_ues(rng, config, 3), 100, rng)
+    builder.occasion(record)
+    s0 += items + c0.zeros(4)
+    s1 = c1.until(c1.next_frame(c1.samples) + 480 + model.occasion_samples(0, 0) + 20)
+    builder.merge(s0, s1)
+    return builder
+
+
+def case_reenable():
+    """A carrier disabled while idle and enabled again: the enable packet makes the SFN pending
+    again, so the occasion starts from the new SFN. The RTL of freeze stopped the idle slice's
+    clock before the slice saw the disable packet, so it missed the enable packet too and kept
+    counting its old frames."""
+    rng = random.Random(1111)
+    builder = Builder()
+    builder.ready(1, 4)
+    c0 = Carrier(0, 0, 0)
+    config = base_config(format=0, start=2, subcarriers=0, cell_id=9, threshold=14)
+
+    # disabled while idle, after a frame beat, then enabled again with a new SFN
+    s0 = c0.packet(config) + c0.until(c0.next_frame(c0.samples) + 100)
+    s0 += c0.packet(config.copy(enable=0)) + c0.zeros(300)
+    s0 += c0.packet(config, sfn=203) + c0.to_occasion()
+    items, record = c0.occasion(random_ues(rng, config, 2), 100, rng)
+    builder.occasion(record)
+    s0 += items + c0.zeros(4)
+    builder.merge(s0)
+    return builder
+
+
 def case_random(seed):
     rng = random.Random(seed)
     builder = Builder()
@@ -636,6 +783,9 @@ def write_case(directory, builder, result):
             handle.write('%040x\n' % ((opcode << 152) | (gap << 136) | (flags << 128) | data))
     reports = result.report_words()
     occasions = result.occasion_words()
+    if builder.test_mode:
+        with open(os.path.join(directory, 'test_mode.hex'), 'w') as handle:
+            handle.write(HEADER + '%08x\n' % builder.test_mode)
     for name, words in (('reports', reports), ('occasions', occasions)):
         with open(os.path.join(directory, name + '.hex'), 'w') as handle:
             handle.write(HEADER)
@@ -668,6 +818,9 @@ CASES = {
     'smp_reset': case_smp_reset,
     'random1': None,
     'random2': None,
+    'clock_stop': case_clock_stop,
+    'test_reset': case_test_reset,
+    'reenable': case_reenable,
 }
 
 # written only when named

@@ -111,9 +111,22 @@ module prd #(
         for (i = 0; i < NUM_SLICES; i = i + 1) begin : g_slice
             wire slice_clk;
 
-            // The gate's latch is open while clk is low, so its enable is an
-            // OR of register outputs and the static test_mode only.
-            wire slice_clock_enable = cfg_enable[i] | slice_busy[i] | test_mode;
+            // A packet's toggle reaches the slice even when the packet disables an
+            // idle slice: the clock runs for the edge at which the slice samples
+            // the new toggle, so that the next packet makes its SFN pending again.
+            reg toggle_seen;
+
+            always @(posedge clk or negedge core_rst_n) begin
+                if (!core_rst_n)
+                    toggle_seen <= 1'b0;
+                else
+                    toggle_seen <= cfg_toggle[i];
+            end
+
+            // The gate's latch is open while clk is low, so its enable is made of
+            // register outputs and the static test_mode only.
+            wire slice_clock_enable = cfg_enable[i] | slice_busy[i] | (cfg_toggle[i] ^ toggle_seen)
+                                      | test_mode;
 
             clock_gate u_slice_cg (
                 .clk         (clk),

@@ -104,6 +104,8 @@ module prd_tb;
   bit bench_done = 1'b0;
   bit trace_reports = 1'b0;
   bit reset_applied = 1'b0;
+  bit clk_hold = 1'b0;
+  int test_mode_level = 0;
 
   // Figures
   longint worst_latency = -1;
@@ -251,6 +253,15 @@ module prd_tb;
   always @(negedge rst_n)
     core_resets <= core_resets + 1;
 
+  // The core reset acts asynchronously, so rpt_valid falls even while clk is stopped.
+  always @(negedge rst_n) begin
+    #1.0;
+    if (reset_applied && !rst_n) begin
+      assert (rpt_valid === 1'b0)
+      else fail($sformatf("rpt_valid is %b 1 ns after rst_n fell", rpt_valid));
+    end
+  end
+
   always @(posedge clk) begin
     clk_cycles = clk_cycles + 1;
     if (!rpt_ready)
@@ -315,6 +326,8 @@ module prd_tb;
     #(BUS_DELAY_NS);
     smp_rst_n = smp_rst_level;
     rst_n = core_rst_level;
+    if (rst_n)
+      clk_hold = 1'b0;
     smp_valid = valid;
     smp_carrier = carrier;
     smp_cfg = cfg;
@@ -416,6 +429,9 @@ module prd_tb;
       endcase
       event_total++;
     end
+
+    // test_mode is held for the whole run when the case asks for it
+    read_count("test_mode.hex", test_mode_level);
 
     // expected reports
     read_count("reports.count", report_total);
@@ -522,7 +538,10 @@ module prd_tb;
           smp_rst_level = 1'b1;
         end
         OP_CORE_RESET: begin
+          // Flag bit 0 stops clk from one smp_clk period before rst_n falls until it rises, so
+          // the reset has to act with no clk edge at all.
           idle_cycles(gap);
+          clk_hold = line[128];
           core_rst_level = 1'b0;
           idle_cycles(int'(line[15:0]));
           core_rst_level = 1'b1;
@@ -582,12 +601,18 @@ module prd_tb;
     trace_reports = $test$plusargs("trace");
 
     load_case();
-    $display("prd_tb: case %s, %0d events, %0d beats, %0d reports, %0d occasions, clk %0.3f ns, smp_clk phase %0d ps",
-             test_name, event_total, beat_total, report_total, occasion_total, clk_period_ns, phase_ps);
+    test_mode = test_mode_level[0];
+    $display("prd_tb: case %s, %0d events, %0d beats, %0d reports, %0d occasions, clk %0.3f ns, smp_clk phase %0d ps, test_mode %b",
+             test_name, event_total, beat_total, report_total, occasion_total, clk_period_ns, phase_ps, test_mode);
     $display("prd_tb: watchdog at %0.0f ns (stream %0.0f ns, end wait %0d)", watchdog_ns, stream_ns, end_wait_cycles);
 
     fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
+      // a held clock stops low and restarts on its own grid
+      forever begin
+        #(clk_period_ns / 2.0);
+        if (clk || !clk_hold)
+          clk = ~clk;
+      end
       begin
         #(phase_ps / 1000.0);
         forever #(SMP_PERIOD_NS / 2.0) smp_clk = ~smp_clk;
