@@ -8,9 +8,12 @@ set sram_names {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set_thread_count $::env(THREADS)
 
 # libraries, standard cells first
-read_liberty $ihp/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set libraries [list $ihp/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach name $sram_names {
-    read_liberty $ihp/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+    lappend libraries $ihp/sg13g2_sram/lib/${name}_slow_1p08V_125C.lib
+}
+foreach library $libraries {
+    read_liberty $library
 }
 # Pads, antenna and hold cells are no logic. The gate without a test enable is barred so that
 # every inferred gate can be held open in test mode.
@@ -37,8 +40,50 @@ synthesize -effort medium
 file mkdir $out_dir
 write_netlist $out_dir/$top.v
 report_cell_usage > $out_dir/cells_by_module.rpt
-report_cell_usage -flat > $out_dir/cells.rpt
-report_design_area > $out_dir/area.rpt
-report_wns -max > $out_dir/timing.rpt
-report_checks -path_count 10 -format end >> $out_dir/timing.rpt
-report_checks -path_count 1 >> $out_dir/timing.rpt
+report_estimate > $out_dir/estimate.rpt
+
+# synthesis report
+# Timing is at the period of the constraints (-as_given), with ideal clocks, wires by fan-out and
+# no repair, so its slack is worse than the layout estimate of FLOW-040 (estimate.rpt).
+proc append_section {report title lines} {
+    set channel [open $report a]
+    puts $channel "\n## $title"
+    foreach line $lines {
+        puts $channel $line
+    }
+    close $channel
+}
+
+set report $out_dir/synth.rpt
+set channel [open $report w]
+puts $channel "IHP reference synthesis of $top"
+close $channel
+
+append_section $report libraries $libraries
+set clock_lines {}
+foreach clock [all_clocks] {
+    lappend clock_lines "[get_name $clock] period [format %.3f [get_property $clock period]]"
+}
+append_section $report clocks $clock_lines
+
+append_section $report summary {}
+report_results >> $report
+
+append_section $report "cells by type" {}
+report_cell_usage -flat >> $report
+
+append_section $report area {}
+report_design_area >> $report
+
+append_section $report timing {}
+report_worst_slack -max -as_given >> $report
+report_checks -as_given -path_count 10 -format end >> $report
+report_checks -as_given -path_count 1 >> $report
+
+# Instances without a Liberty cell are black boxes or generic gates left unmapped.
+set unmapped [get_cells -hierarchical -quiet -filter "!defined(liberty_cell)" *]
+set unmapped_lines [list "unmapped instances [llength $unmapped]"]
+foreach cell [lrange $unmapped 0 9] {
+    lappend unmapped_lines "[get_full_name $cell] [get_property $cell ref_name]"
+}
+append_section $report unmapped $unmapped_lines
