@@ -165,6 +165,19 @@ $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/inputs.sha
 
 final: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
+# trial global route on the clock-tree database, with the crossing count of the upper SRAM rows
+# and the congestion map, to judge a floorplan before detailed routing
+TRIAL_DIR = $(BUILD)/trial
+
+trial-route: $(CTS_DIR)/$(DESIGN_TOP).odb
+	@mkdir -p $(TRIAL_DIR)
+	CTS_DB=$(CTS_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(TRIAL_DIR) \
+	    $(call pnr_run,flow/route_trial.tcl,$(TRIAL_DIR)/trial.log) \
+	    || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
+	python3 flow/congestion_map.py --report $(TRIAL_DIR)/congestion.rpt --def $(TRIAL_DIR)/$(DESIGN_TOP).def \
+	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --out $(TRIAL_DIR)/congestion.png
+	@grep -h "^trial:\|GRT-9012" $(TRIAL_DIR)/trial.log
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN_TOP).def \
@@ -173,13 +186,25 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 # layout pictures: placement, clock tree, and the routed layout with its congestion map
 picture: $(BUILD)/pictures/place.png
 pictures: $(BUILD)/pictures/place.png $(BUILD)/pictures/cts.png $(BUILD)/pictures/congestion.png \
-          $(BUILD)/pictures/route.png
+          $(BUILD)/pictures/route.png $(BUILD)/pictures/layout.png
 
 # congestion map of a global route on the placed clock tree, to judge the floorplan before routing
 $(BUILD)/pictures/congestion.png: $(CTS_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/$(DESIGN_TOP).def IMAGE=$@ STAGE=congestion \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/congestion.log 2>&1
+
+# the final layout by unit: each slice's cells in a colour of its own, the top-level logic, the
+# SRAMs, the pins and the met5 straps
+.PHONY: layout-picture
+layout-picture: $(BUILD)/pictures/layout.png
+
+$(BUILD)/pictures/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/layout_picture.py
+	@mkdir -p $(@D)
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd out=$@ > $(BUILD)/pictures/layout.log 2>&1 \
+	    || { tail -20 $(BUILD)/pictures/layout.log; exit 1; }
+	@grep -h "^layout_picture:" $(BUILD)/pictures/layout.log
 
 $(BUILD)/pictures/%.png: $(BUILD)/%/$(DESIGN_TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
@@ -200,6 +225,7 @@ $(IHP_DIR)/$(DESIGN_TOP).v: $(IHP_DIR)/inputs.sha
 	@grep -h "FLOW-040" $(IHP_DIR)/synth.log || true
 
 synth-ihp: $(IHP_DIR)/$(DESIGN_TOP).v
+	python3 scripts/check_synth_report.py --report $(IHP_DIR)/synth.rpt --netlist $<
 
 pin-order:
 	python3 flow/pin_order.py $(PIN_ORDER)
