@@ -82,6 +82,15 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "held constant by the tester during functional operation"
 
+# bench with probes
+# The top-level bench wrapped, with probes bound to the kit's clock gate and memory cells. They see
+# a slice clock that runs while its gate is disabled, and a memory word read after a core reset
+# before it is written again, neither of which reaches the ports.
+[[extra_bench]]
+top = "prd_state_tb"
+files = ["tb/prd_tb.sv", "tb/prd_state_tb.sv"]
+plusargs = ["+test=clock_stop", "+test=reenable"]
+
 # coverage
 # The first twiddle multiplier takes W64^(n q) with n < 16 and q < 4, the second W64^(4 n q) with
 # n < 4 and q < 4, so these entries of the shared table are never addressed.
