@@ -290,3 +290,6 @@ signoff: final synth-ihp
 	$(MAKE) same-cycle
 	$(MAKE) long-run
 	$(MAKE) equivalence
+
+# hand-off views for chip integration
+include flow/handoff.mk

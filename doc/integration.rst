@@ -2,48 +2,87 @@
 Symira-PRD integration notes
 ==============================
 
-Symira-PRD (top module ``prd``) is a flat sky130 block of about 86,000 cells and 15 SRAM macros on
-a 1.6:1 outline, long edge north. It sits between the front end, which drives its sample bus, and
-the uplink controller, which takes its reports. The ports and their rules are given in the
-Symira-PRD interface document, and the design in the Symira-PRD specification. These notes cover
-what the chip needs to place, connect and time the block.
+Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,199.30 x
+2,010.08 um, long edge north. It sits between the front end, which drives its sample bus, and the
+uplink controller, which takes its reports. The ports and their rules are in the Symira-PRD
+interface document, and the design in the Symira-PRD specification. These notes cover what the
+chip needs to place, connect and time the block.
+
+Every figure below comes from the hand-off build of commit d3af7f5 (``make handoff``) unless a
+section names another run.
 
 
 Pins
 ====
 
-All 221 signal pins are on the north edge, west to east in the order of the pin-order file
-(``flow/pin_order.txt``). The file is written by a script from the port list and is handed over
-with the block. The groups run as follows:
+All 221 signal pins are met2 rectangles, 0.28 x 2.0 um, touching the north edge. They run west to
+east in the order of the pin-order file, which is handed over with the block. The LEF gives the
+exact box of each pin.
 
-1. ``smp_data[0]`` to ``smp_data[127]`` (antenna 0 first, LSB first), then ``smp_valid``,
-   ``smp_carrier[1:0]``, ``smp_cfg`` and ``smp_frame``,
-2. ``smp_clk``, ``smp_rst_n``, ``clk`` and ``rst_n``,
-3. ``test_mode``, ``scan_en`` and ``scan_in[7:0]``,
-4. ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_valid`` and ``rpt_ready``,
-5. ``scan_out[7:0]``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - Pins, west to east
+     - Count
+     - From x (um)
+     - To x (um)
+   * - ``smp_data[0]`` to ``smp_data[127]``
+     - 128
+     - 39.65
+     - 1,840.83
+   * - ``smp_valid``, ``smp_carrier[1:0]``, ``smp_cfg``, ``smp_frame``
+     - 5
+     - 1,854.81
+     - 1,911.67
+   * - ``smp_clk``, ``smp_rst_n``, ``clk``, ``rst_n``
+     - 4
+     - 1,925.65
+     - 1,968.25
+   * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``
+     - 10
+     - 1,982.23
+     - 2,110.39
+   * - ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_valid``, ``rpt_ready``
+     - 66
+     - 2,123.91
+     - 3,046.03
+   * - ``scan_out[0]`` to ``scan_out[7]``
+     - 8
+     - 3,060.01
+     - 3,159.65
 
 The front end's bus should therefore arrive from the west part of the north side and the uplink
-controller's from the east part. The LEF gives the exact pin positions and layers.
+controller's from the east part. Each pin can be reached only on met2 from outside the block,
+because met1 to met4 are closed over the whole outline apart from a 0.46 um window round each pin.
+Input pins carry the gate area that they drive and output pins the diffusion area of their driver
+(``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``), so that the chip's antenna repair can count them.
 
 
 Power
 =====
 
-The block routes its signals on met1 to met4 across the whole outline. met5 carries only the block's
-VPWR and VGND straps, 24 per rail, running east to west across the die. The strap ends at the west
-and east edges are the supply pins, and the chip's met5 grid must join them at both edges, because
-the straps are designed to be fed from both ends. Chip signals are routed around the
-block.
+met5 carries only the block's VPWR and VGND straps, running east to west across the whole die.
+VPWR has 25 straps and VGND 27, 3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,979.99 um.
+Each strap's last 1.6 um at the west edge and at the east edge is a supply pin, so the LEF gives
+VPWR 50 and VGND 54 pin rectangles. The chip's met5 grid must join every strap at both ends,
+because the block's grid was sized and checked as fed from both ends.
 
-The block holds its static IR drop to 3% per rail measured from these pins, with the macros at
-their estimated power (5 mW per 512x32, 3 mW per 256x32, all active). The chip's own grid drop up
-to the pins adds to this and must be budgeted at the chip level. The sign-off figure is recorded in
-the runs table (runs/).
+The LEF closes met5 only under the straps. The gaps between them, up to 52 um wide (22 um and more apart
+from four pairs of straps 1.8 um apart), are free, so the chip may route its own met5 power or
+signals over the block there. Note that the straps lie
+exactly where the LEF obstructs them, which the GDS read-back checks, so nothing else may be
+drawn on met5 over the outline.
+
+The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). The second whole
+sign-off run (of the same floorplan, recorded in the runs table) read 1.10% on VPWR (19.9 mV) and
+1.09% on VGND (19.6 mV) with 199 mW in all. The chip's own drop up to the strap ends adds to this
+and must be budgeted at the chip level. The IR drop was not run again on the hand-off build.
 
 
-Clocks and constraints
-======================
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
@@ -62,89 +101,245 @@ Clocks and constraints
      - shift
      - one 25 MHz (40 ns) tester clock on both clock ports
 
-The block's timing is closed against these port budgets in functional mode:
+Each clock port drives a tree of its own inside the block. The table gives its insertion delay
+from the port to the registers' clock pins, as the timing models carry it (``min_clock_tree_path``
+and ``max_clock_tree_path`` at the smallest input slew, rising edge), and the mean arrival at the
+registers, which is the reference of the port budgets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 22 13 21 22 22
+
+   * - Corner
+     - Clock
+     - Least (ns)
+     - Greatest (ns)
+     - Mean (ns)
+   * - ss_100C_1v60
+     - ``clk``
+     - 4.70
+     - 5.29
+     - 4.88
+   * - ss_100C_1v60
+     - ``smp_clk``
+     - 4.81
+     - 4.96
+     - 4.91
+   * - tt_025C_1v80
+     - ``clk``
+     - 2.59
+     - 2.92
+     - 2.72
+   * - tt_025C_1v80
+     - ``smp_clk``
+     - 2.62
+     - 2.71
+     - 2.68
+   * - ff_n40C_1v95
+     - ``clk``
+     - 1.71
+     - 1.92
+     - 1.80
+   * - ff_n40C_1v95
+     - ``smp_clk``
+     - 1.74
+     - 1.79
+     - 1.78
+
+The chip should balance each clock so that it reaches the block's pin earlier than its own
+registers by the mean arrival. The block's port registers are then clocked with the chip's, and
+the budgets below hold as written. Note that the insertion delay grows by a factor of 2.7 from the
+fast to the slow corner, which a chip tree of other cells will not follow exactly. The difference
+comes out of the budgets, so the chip should judge it at every corner with the timing models.
+
+
+Port budgets
+============
+
+The block was closed against these budgets in the func mode. Each counts from the rising edge of
+its clock at the block's port registers (the mean arrival above), not at the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
 
    * - Ports
      - Clock
      - Budget outside the block
    * - ``smp_data``, ``smp_valid``, ``smp_carrier``, ``smp_cfg``, ``smp_frame``
      - ``smp_clk``
-     - input delay 13.0 ns
+     - input delay 0.0 to 13.0 ns
+   * - ``smp_rst_n``
+     - ``smp_clk``
+     - input delay 0.0 to 13.03 ns
    * - ``rpt_data``, ``rpt_valid``
      - ``clk``
-     - output delay 5.0 ns
+     - output delay 0.0 to 5.0 ns
    * - ``rpt_ready``
      - ``clk``
-     - input delay 5.0 ns
+     - input delay 0.0 to 5.0 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 0.0 to 4.0 ns (func), 0.0 to 16.0 ns (shift, both clocks)
 
-The sample bus must be launched by the same ``smp_clk`` that reaches the block's pin, and the
-report interface must be timed to ``clk`` at the pin. The block adds no divided or shifted clock
-at its boundary. The crossings between the two clocks are inside the block (an asynchronous FIFO
-and two-flop synchronizers), so the chip needs no timing relation between them. The delivered SDC
-holds both modes.
+For example, at ss_100C_1v60 a ``smp_data`` bit sent at 13.0 ns after the chip's ``smp_clk``
+edge arrives 13.0 + 4.91 = 17.91 ns after the edge at the block's ``smp_clk`` pin, if the chip
+balanced as above.
 
-Outside scan, ``test_mode`` and ``scan_en`` must be tied or driven to 0.
+The timing models give the same checks counted from the clock pin. The read-back under a small
+top, with no input delay at the block's pins, found these windows in which an input may change
+and this clock-to-output delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - ``rpt_ready`` after ``clk`` (ns)
+     - ``smp_data[0]`` after ``smp_clk`` (ns)
+     - ``clk`` to ``rpt_data[0]`` (ns)
+   * - ss_100C_1v60
+     - 3.310 to 10.916
+     - 3.304 to 33.816
+     - 7.072
+   * - tt_025C_1v80
+     - 1.861 to 10.404
+     - 1.859 to 32.848
+     - 3.794
+   * - ff_n40C_1v95
+     - 1.259 to 10.217
+     - 1.309 to 32.470
+     - 2.443
+
+The hold side of each window is large because of the insertion delay. A chip that feeds the
+pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
+
+
+Constraints for the chip
+========================
+
+The hand-off SDC of each mode holds the clocks, the case analysis, the port budgets and the
+exceptions. The port budgets are written against ``-clock`` alone, as the chip reads them, so
+they count from the clock pin. To time the block alone with them, add the mean arrival to the
+input delays and take it off the output delays. Drivers, loads, derates and transition limits
+are left out, because they are the chip's to set.
+
+The chip must carry these exceptions whenever it times the block's netlist and parasitics flat:
+
+* In func, ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+* In func, ``scan_in`` has a bound of 20 ns and no hold check, and ``scan_out`` is not timed,
+  because the chains carry data only in shift.
+* Paths between ``smp_clk`` and ``clk`` inside the block are bounded to 10 ns without clock
+  latency and have no hold check, because every one passes the ingress FIFO or a two-flop
+  synchronizer.
+* In shift, ``test_mode`` and ``scan_en`` are held at 1, and both clock ports carry one 40 ns
+  clock.
+
+With the timing models the crossings are inside the model and only the first two apply. The
+chip needs no timing relation between ``clk`` and ``smp_clk`` at the block's pins, since every
+port belongs to one of them.
 
 
 Resets
 ======
 
-``rst_n`` resets the core domain and ``smp_rst_n`` the sample domain. Both are active low, may be
-asserted and released at any time, and are synchronized inside the block. Each must be held low
-for at least 4 ``smp_clk`` periods (130 ns). The two can be used alone or together in any order.
+``rst_n`` resets the core domain and ``smp_rst_n`` the sample domain. Both are active low, are
+asserted asynchronously and released through a two-flop synchronizer in their own domain, and
+must be held low for at least 4 ``smp_clk`` periods (130 ns). Either can be used alone, and the
+two in any order.
 
-After a core reset every carrier is unconfigured, so a configuration packet for each carrier must be
-sent again on the sample bus. After a sample reset the configuration is kept, but no occasion starts
-until a packet for the carrier supplies a new SFN. The front end should hold its beats until the 8th
-``smp_clk`` rising edge after either reset ends. The interface document gives the exact rule.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
 
-With ``test_mode`` = 1 the synchronizers are bypassed and the reset pins act directly.
+   * - Reset alone
+     - Effect
+     - First transfer accepted after release
+   * - ``rst_n``
+     - every carrier unconfigured, occasions and reports in flight lost, ingress FIFO flushed
+     - a sample beat at the 8th ``smp_clk`` rising edge or later; ``rpt_valid`` stays low up to
+       the second ``clk`` rising edge after release, where the synchronizer lets go, and in the
+       cycle after it
+   * - ``smp_rst_n``
+     - FIFO contents and each slice's SFN dropped, configuration kept, queued reports delivered
+     - a sample beat at the 8th ``smp_clk`` rising edge or later; no occasion starts until a
+       configuration packet supplies a new SFN
+
+After a core reset, a configuration packet for each carrier must be sent again. Beats between
+the 2nd (core reset) or 5th (sample reset) and the 7th ``smp_clk`` edge are either accepted or
+dropped whole, so the front end should not send any there. With ``test_mode`` = 1 the
+synchronizers are bypassed and the reset pins act directly.
 
 
 Scan
 ====
 
-Every flip-flop is on one of eight chains, ``scan_in[i]`` to ``scan_out[i]``, of about 1,900 flops
-each by the estimate. The chain lengths of the delivered netlist are recorded in the runs table.
-During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the tester clock.
-``test_mode`` opens every clock gate and hands the resets to the pins. Where a chain passes between
-the two clock trees it holds a lockup latch, so one tester clock can shift all chains. ``scan_out``
-is tied low in the RTL and connected by the scan step, so equivalence with the RTL holds with
-``scan_en`` = 0.
+Every flip-flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
+hand-off build each chain holds 2,549 flip-flops (20,392 in all). Where a chain passes from the
+sample clock's tree to the core clock's it holds a lockup latch (``sky130_fd_sc_hd__dlxtn_1``),
+so one tester clock shifts all chains. There are three, ``scan_lockup_3_75``,
+``scan_lockup_4_660`` and ``scan_lockup_5_487``.
+
+During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
+tester clock. ``test_mode`` opens every clock gate and hands the resets to the pins. Outside
+scan, ``test_mode`` and ``scan_en`` must be tied or driven to 0.
 
 
 Hand-off views
 ==============
 
-The Makefile builds the hand-off set from a clean checkout.
+``make handoff`` builds the views into ``handoff/`` of the build folder from the final routed
+design, and reads each back with the tool that the chip would use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 24 76
 
    * - View
      - Contents
-   * - GDS
-     - sky130 layout of ``prd`` with the SRAM macros merged
-   * - LEF
-     - abstract with the signal pins, routing obstructions and the met5 supply pins
-   * - Liberty
-     - timing model of the block at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-   * - Netlist
-     - routed Verilog netlist with scan chains
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - Pin order
+   * - ``prd.gds``
+     - layout with the cells' and SRAMs' layouts merged, pins on drawn metal with their labels
+   * - ``prd.lef``
+     - abstract: size, signal pins, supply pins at the strap ends, obstructions on li1 to met4
+       and on the met5 straps
+   * - ``prd_<corner>.lib``
+     - timing model in the func mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written
+       in a session of its own from constraints without driving cells
+   * - ``prd.v``, ``prd.pg.v``
+     - routed netlist with scan chains, without and with supply connections, fill cells left out
+   * - ``prd_<corner>.spef``
+     - parasitics at each corner, extracted with the sign-off's rules (maximum, nominal and
+       minimum RC) and via resistances
+   * - ``prd_func.sdc``, ``prd_shift.sdc``
+     - constraints of each mode, as described above
+   * - ``pin_order.txt``
      - the pin-order file
-   * - IHP reference
-     - synthesized netlist of ``prd_ihp`` and its synthesis report
+   * - ``ihp/prd.v``, ``ihp/synth.rpt``
+     - IHP SG13G2 reference netlist and its synthesis report
 
-The SRAM macros have typical views only, so every timing figure that involves them is an estimate.
-Whether the block has signed off, and its measured figures, are given in the README and the runs
-table.
+The read-back checks the following, and ``readback.txt`` records each result:
+
+* LEF and models: OpenROAD reads the LEF under a top that instantiates ``prd``, finds every pin
+  on the north edge in pin order, VPWR and VGND with both ends of each strap, and obstructions on
+  met1 to met5. The timer links the three models, times the windows above, and finds the
+  clock-to-output delays in falling order from slow to fast. Both SDC files are read at the top.
+* GDS: KLayout finds one top cell of the LEF's size, the netlist's SRAMs with their own layout,
+  each pin at its LEF box on drawn metal with its label, and met5 only under the LEF's straps.
+* SPEF: the timer reads each corner's file with the netlist and finds every net with a load
+  annotated.
+
+
+Estimates
+=========
+
+The SRAM macros have a typical Liberty view only, which stands for them at every corner. Every
+timing figure of a path through an SRAM is therefore an estimate, at the slow and fast corners
+most of all, and so are the models' arcs that depend on one. The sign-off took each SRAM arc
+10% either way, and the models carry the same derates as the sign-off: 5% on cells and nets
+and 10% on the SRAMs' arcs, early and late. Without them the slow model's ``clk`` period would
+read 9.34 ns. The SRAM power
+behind the IR drop figure is an estimate too (5 mW and 3 mW a macro, all active).
+
+The slow model gives ``clk`` a minimum period of 10.001 ns, because its session read the worst
+setup slack as -0.001 ns without the input drivers. The chip should treat ``clk`` at
+ss_100C_1v60 as having no margin.
