@@ -55,11 +55,16 @@ views: $(SRAM_LEFS) $(SRAM_LIBS)
 
 # floorplan: outline, SRAMs, keep-outs, taps, pins, scan flops, power grid
 FLOORPLAN_DIR    = $(BUILD)/floorplan
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) flow/prd.mk tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
                    $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_KEY    = $(SLOW_LIB) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) \
+                   $(NORTH_BAND) $(NORTH_BAND_DENSITY) $(MACRO_HALO) $(MIN_CHANNEL) $(EDGE_CHANNEL) $(STACK_CHANNEL) \
+                   $(ACC_CHANNEL) $(CHANNEL_BLOCKAGE_WIDTH) $(SRAM_ARRANGEMENT) $(SOUTH_CHANNEL) $(SRAM_ORIENTATIONS) \
+                   $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER) $(PIN_MARGIN) $(RAIL_WIDTH) $(MET4_STRAP_WIDTH) \
+                   $(MET4_STRAP_PITCH) $(MET5_STRAP_WIDTH) $(MET5_STRAPS_PER_RAIL) $(SRAM_NAMES) $(THREADS)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(THREADS))
+	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_KEY))
 
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v RESULT_DIR=$(FLOORPLAN_DIR) \
@@ -71,11 +76,14 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 
 # placement: global placement, scan stitching, placement again, repair, detailed placement
 PLACE_DIR    = $(BUILD)/place
-PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) flow/prd.mk tools/tools.mk \
+PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) tools/tools.mk \
                flow/place.tcl flow/scan.tcl
+PLACE_KEY    = $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
+               $(PLACE_SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_BUFFER_CELL) $(SCAN_TREE_CELL) \
+               $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(RC_SETTINGS) $(THREADS)
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb FORCE
-	$(call content_stamp,$@,$(PLACE_INPUTS),$(THREADS))
+	$(call content_stamp,$@,$(PLACE_INPUTS),$(PLACE_KEY))
 
 $(PLACE_DIR)/$(DESIGN_TOP).odb: $(PLACE_DIR)/inputs.sha
 	FLOORPLAN_DB=$(FLOORPLAN_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(PLACE_DIR) \
@@ -183,6 +191,13 @@ check-floorplan: $(PLACE_DIR)/$(DESIGN_TOP).odb
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --def $(PLACE_DIR)/$(DESIGN_TOP).def \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(lef))
 
+# clock arrivals of the routed design against the tree budgets
+.PHONY: clock-budgets
+clock-budgets: $(ECO_DIR)/$(DESIGN_TOP).odb
+	python3 scripts/check_clock_budgets.py --report $(ECO_DIR)/clock_arrival.rpt \
+	    --insertion-slow $(CLOCK_INSERTION_SLOW) --insertion-fast $(CLOCK_INSERTION_FAST) \
+	    --slice-spread $(CLOCK_SLICE_SPREAD) --sram-offset $(CLOCK_SRAM_OFFSET) --port-spread $(CLOCK_PORT_SPREAD)
+
 # layout pictures: placement, clock tree, and the routed layout with its congestion map
 picture: $(BUILD)/pictures/place.png
 pictures: $(BUILD)/pictures/place.png $(BUILD)/pictures/cts.png $(BUILD)/pictures/congestion.png \
@@ -285,6 +300,7 @@ signoff: final synth-ihp
 	signoff run signoff/prd.toml --out build/signoff/prd
 	signoff run signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/prd_ihp
 	$(MAKE) check-floorplan
+	$(MAKE) clock-budgets
 	$(MAKE) scan-shift CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
 	$(MAKE) x-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
 	$(MAKE) same-cycle

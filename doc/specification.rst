@@ -595,14 +595,45 @@ trials decide it from the congestion map and the access to the macro pins. If no
 routes at 56%, the outline grows in small steps and the starting utilization is listed as a miss
 with its figure.
 
-The first global route decided it against the plan. At 56% (die 3,077 x 1,934 um, upper channels
-of about 52 um, 60 um between each pair of accumulator banks), 2,731 nets had to cross between the
-two macro rows of a column over 2,314 free tracks, and 8% of the die overflowed. The channels then
-grew to 70 um in the upper row and 100 um between the accumulator banks, with soft placement
-blockages over every channel of 80 um or less. That routes with no violation, on a die of 3,199 x
-2,010 um (6.43 mm\ :sup:`2`, still under 7), but leaves the core 46.4% full after placement. The
-starting utilization is therefore a listed miss, recorded in the runs table with the congestion
-that decided it.
+Global routing decided it against the plan. The outline was tried at 56% in three arrangements,
+each judged by a trial global route on the full-size placement with its congestion map and a count
+of the nets that cross the upper macro row (see the floorplan run record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Arrangement at 3,077 x 1,934 um
+     - Die over capacity
+     - Worst gcell
+     - Crossing nets against tracks
+   * - Seven equal upper channels of about 52 um, 60 um between accumulator banks
+     - 8%
+     - 371%
+     - 2,731 against 2,314 (both rows)
+   * - Rows swapped, accumulator pairs under the north band with their channel open at both ends
+     - 8%
+     - 251%
+     - 1,048 against 1,611
+   * - Five inner upper channels of 65.6 um, 20 um at the core edges, a 180 um band held near the
+       columns' density
+     - 8%
+     - 142%
+     - 766 against 1,059, no gcell edge short of tracks
+
+The third arrangement routes globally on the placed design, because the two edge channels stayed
+empty in every congestion map and their width went to the inner ones. Its timing does not hold,
+though. Repair on the global routes adds about 4,000 buffers and resized cells, and the second
+global route then overflows 952 gcell edges in slice 1's channels. Worst setup on the global routes
+is -3.7 ns there against -0.34 ns on the wide outline, because nets that the channels can't carry
+take detours of up to 4 mm. A step to 3,099 x 1,948 um (6.04 mm\ :sup:`2`, 70 um inner channels)
+routes in detail, but ends at -1.68 ns with 219 slew violations before the ECO stage, and with a
+slice clock spread of 1.16 ns.
+
+The outline therefore stays at 3,199 x 2,010 um (6.43 mm\ :sup:`2`, still under 7), with seven
+70 um channels in the upper row, 100 um between the accumulator banks and soft placement blockages
+over every channel of 80 um or less. That routes with no violation and closes timing, but leaves
+the core 46.7% full after placement. The starting utilization and the die area are listed misses.
 
 Vertically the band (150 um in the first arrangement), the stacked 256x32 pair (795 um) and the
 turned accumulator banks (683 um) leave about 258 um of the 1,886 um core height for the band
@@ -699,6 +730,51 @@ placement, with a lockup latch wherever a chain passes from one clock tree to th
 ``shift`` one tester clock drives both clock ports. ``test_mode`` opens the clock gates through its
 test enable and bypasses the reset synchronizers, so reset is controlled from the pins.
 ``scan_out`` is tied low in the RTL and connected by the scan step.
+
+Clock tree budgets
+------------------
+
+The budgets below hold at the routed design, at ss_100C_1v60 and ff_n40C_1v95, with the sign-off's
+extraction. ``make clock-budgets`` checks the ECO stage's clock report against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Item
+     - Budget
+     - Basis
+   * - Latest arrival at a register or SRAM clock pin
+     - 5.5 ns (ss), 2.2 ns (ff)
+     - 5% OCV on the uncommon part of both clock paths
+   * - Arrival spread over one slice's registers
+     - 0.50 ns
+     - the slowest register-to-register class, full cycle
+   * - SRAM clock pins against their slice's mean
+     - within 0.30 ns
+     - the half-cycle read and the macro's input hold
+   * - Arrival spread at the port registers
+     - 0.10 ns
+     - port budgets count from the mean arrival
+
+The budgets come from the timing that the paths must keep. The slice gate is the last point that
+all registers of a slice share, at about 1.9 ns at ss. Below it a register sees up to 3.6 ns of
+tree, and the derates of 0.95 and 1.05 on that part of the launch and capture paths cost
+2 x 0.05 x 3.6 = 0.36 ns of each cycle. Every nanosecond of insertion beyond 5.5 ns would cost
+another 0.1 ns. The tone sum and accumulator adders take about 8 ns of logic and wire at ss, so
+10.0 - 0.3 (uncertainty) - 0.5 (setup) - 8.0 - 0.36 leaves about 0.8 ns, of which the skew may take
+0.5 ns. An SRAM clocked 0.3 ns early or late moves its read data by as much against the 4.0 ns of
+the read budget, and a late one needs 0.3 ns more hold delay on about 70 input pins. The port
+constraints count the budgets from the mean arrival at the port registers, so their spread is lost
+from every port budget and is held to 0.1 ns.
+
+The tree builder aims at 0.15 ns of skew, but routing widens the spread. On the final layout of
+run ``eco-3`` (runs table) the slices spread by 0.35, 0.48 and 0.42 ns at ss, against 0.17 to 0.19
+ns after the tree with estimated wires. The latest registers sit behind the slices' inferred clock
+gates, whose registers the placer spreads over up to 800 um of the column, so each such gate drives
+a subtree of about 1.1 ns that the builder can't fully balance. Copies of those gates
+(``-clone_clock_gates``) halved the spread of slice 0 after the tree, but added 1.1 ns of insertion,
+so they are not used.
 
 
 Timing budgets

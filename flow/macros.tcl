@@ -44,10 +44,14 @@ proc macro_core_minimum {} {
     lassign [master_size u_tone_mem] long short
     lassign [master_size u_sym_buf] small_width small_height
     set channel $::env(MIN_CHANNEL)
-    set upper_width [expr {3 * ($short + $small_width) + 7 * $channel}]
+    set edge $::env(EDGE_CHANNEL)
+    set upper_width [expr {3 * ($short + $small_width) + 5 * $channel + 2 * $edge}]
     set lower_width [expr {3 * (2 * $short + $::env(ACC_CHANNEL)) + 4 * $channel}]
     set height [expr {$::env(NORTH_BAND) + 2 * $small_height + $::env(STACK_CHANNEL)
                       + $channel + $long + 3 * $::env(SRAM_TOP_PITCH)}]
+    if {$::env(SRAM_ARRANGEMENT) eq "accumulators_north"} {
+        set height [expr {$height + $::env(SOUTH_CHANNEL)}]
+    }
     list [expr {max($upper_width, $lower_width)}] $height
 }
 
@@ -60,7 +64,8 @@ proc place_sram {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-proc place_srams {} {
+# Tone store and stack under the north band, accumulator pairs along the south edge
+proc place_srams_tone_north {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set core [$block getCoreArea]
@@ -72,8 +77,11 @@ proc place_srams {} {
     lassign [master_size u_tone_mem] long short
     lassign [master_size u_sym_buf] small_width small_height
 
-    # upper row: seven equal channels, one at each core edge
-    set upper_gap [expr {($core_width - 3 * ($short + $small_width)) / 7.0}]
+    # Upper row: five equal channels between the macros, and a narrow one at each core edge. The
+    # crossing nets and the macros' buses use only the inner channels, and the edge channels stayed
+    # empty in the trial global routes.
+    set edge $::env(EDGE_CHANNEL)
+    set upper_gap [expr {($core_width - 3 * ($short + $small_width) - 2 * $edge) / 5.0}]
     set upper_top [sram_top [expr {$core_y1 - $::env(NORTH_BAND)}]]
     set stack_top [sram_top [expr {$upper_top - $small_height - $::env(STACK_CHANNEL)}]]
 
@@ -83,7 +91,7 @@ proc place_srams {} {
     set lower_top [sram_top [expr {$core_y0 + $long + $::env(SRAM_TOP_PITCH)}]]
 
     for {set slice 0} {$slice < 3} {incr slice} {
-        set column_x [expr {$core_x0 + $upper_gap + $slice * ($short + $small_width + 2 * $upper_gap)}]
+        set column_x [expr {$core_x0 + $edge + $slice * ($short + $small_width + 2 * $upper_gap)}]
         set stack_x [expr {$column_x + $short + $upper_gap}]
         place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$upper_top - $long}] [sram_orientation u_tone_mem]
         place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$upper_top - $small_height}] [sram_orientation u_sym_buf]
@@ -93,6 +101,63 @@ proc place_srams {} {
         place_sram [sram_instance $slice u_acc_mem0] $pair_x [expr {$lower_top - $long}] [sram_orientation u_acc_mem0]
         place_sram [sram_instance $slice u_acc_mem1] [expr {$pair_x + $short + $::env(ACC_CHANNEL)}] \
             [expr {$lower_top - $long}] [sram_orientation u_acc_mem1]
+    }
+
+}
+
+# Accumulator pairs under the north band, with their shared channel open at both ends, and the
+# tone store and stack along the south edge, where no traffic passes between the north band and
+# the logic below. The stack stands a channel above the core's edge, since both long edges of
+# each SRAM carry a port.
+proc place_srams_accumulators_north {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_x0 [expr {double([$core xMin]) / $dbu}]
+    set core_y0 [expr {double([$core yMin]) / $dbu}]
+    set core_x1 [expr {double([$core xMax]) / $dbu}]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set core_width [expr {$core_x1 - $core_x0}]
+    lassign [master_size u_tone_mem] long short
+    lassign [master_size u_sym_buf] small_width small_height
+
+    set pair_width [expr {2 * $short + $::env(ACC_CHANNEL)}]
+    set upper_gap [expr {($core_width - 3 * $pair_width) / 4.0}]
+    set upper_top [sram_top [expr {$core_y1 - $::env(NORTH_BAND)}]]
+
+    set lower_gap [expr {($core_width - 3 * ($short + $small_width)) / 7.0}]
+    set stack_bottom [expr {$core_y0 + $::env(SOUTH_CHANNEL)}]
+    set stack_top [sram_top [expr {$stack_bottom + 2 * $small_height + $::env(STACK_CHANNEL) + $::env(SRAM_TOP_PITCH)}]]
+    set tone_top [sram_top [expr {$core_y0 + $::env(SOUTH_CHANNEL) / 2 + $long + $::env(SRAM_TOP_PITCH)}]]
+
+    for {set slice 0} {$slice < 3} {incr slice} {
+        set pair_x [expr {$core_x0 + $upper_gap + $slice * ($pair_width + $upper_gap)}]
+        place_sram [sram_instance $slice u_acc_mem0] $pair_x [expr {$upper_top - $long}] [sram_orientation u_acc_mem0]
+        place_sram [sram_instance $slice u_acc_mem1] [expr {$pair_x + $short + $::env(ACC_CHANNEL)}] \
+            [expr {$upper_top - $long}] [sram_orientation u_acc_mem1]
+
+        set column_x [expr {$core_x0 + $lower_gap + $slice * ($short + $small_width + 2 * $lower_gap)}]
+        set stack_x [expr {$column_x + $short + $lower_gap}]
+        place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$tone_top - $long}] [sram_orientation u_tone_mem]
+        place_sram [sram_instance $slice u_acc_mem2] $stack_x [expr {$stack_top - $small_height}] [sram_orientation u_acc_mem2]
+        place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$stack_top - 2 * $small_height - $::env(STACK_CHANNEL)}] \
+            [sram_orientation u_sym_buf]
+    }
+}
+
+proc place_srams {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set core_x0 [expr {double([$core xMin]) / $dbu}]
+    set core_y0 [expr {double([$core yMin]) / $dbu}]
+    set core_x1 [expr {double([$core xMax]) / $dbu}]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set core_width [expr {$core_x1 - $core_x0}]
+    if {$::env(SRAM_ARRANGEMENT) eq "accumulators_north"} {
+        place_srams_accumulators_north
+    } else {
+        place_srams_tone_north
     }
 
     # keep-outs
@@ -110,6 +175,13 @@ proc place_srams {} {
     }
 
     channel_blockages
+
+    # The placer packed the north band, which draws the slices' logic towards the pins, to 66%
+    # in the trials at the 56% outline. A partial blockage can hold it near the columns' density.
+    if {$::env(NORTH_BAND_DENSITY) > 0} {
+        create_blockage -region [list $core_x0 [expr {$core_y1 - $::env(NORTH_BAND)}] $core_x1 $core_y1] \
+            -max_density $::env(NORTH_BAND_DENSITY)
+    }
 }
 
 # Soft blockages over the narrow channels beside the SRAMs, between two macros or a macro and the

@@ -46,6 +46,14 @@ set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -incremental
 puts "place: second global placement took [expr {[clock seconds] - $start}] s"
 
+# The north band's partial blockage only guides global placement. Tap cells lie under it, which
+# the legality check counts as a fault, so it goes before repair and detailed placement.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 set start [clock seconds]
 estimate_parasitics -placement
 set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]

@@ -58,11 +58,15 @@ CORE_UTILIZATION  = 0.56
 ASPECT_RATIO      = 1.6
 CORE_MARGIN       = 10.0
 NORTH_BAND        = 150.0
+NORTH_BAND_DENSITY = 0
 MACRO_HALO        = 10.0
 MIN_CHANNEL       = 70.0
+EDGE_CHANNEL      = 70.0
 STACK_CHANNEL     = 60.0
 ACC_CHANNEL       = 100.0
 CHANNEL_BLOCKAGE_WIDTH = 80.0
+SRAM_ARRANGEMENT  = tone_north
+SOUTH_CHANNEL     = 40.0
 SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
 SRAM_TOP_PITCH    = 6.9
 SRAM_TOP_OFFSET   = 0.8
@@ -102,12 +106,22 @@ CLOCK_BALANCE_STEP = 0.25
 PORT_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
 CTS_SETUP_MARGIN  = 0.20
 HOLD_MARGIN       = 0.15
+
+# Clock tree budgets, held at the routed design: latest arrival by corner, arrival spread in each
+# slice, SRAM clock pins against their slice's mean, spread at the port registers
+CLOCK_INSERTION_SLOW = 5.5
+CLOCK_INSERTION_FAST = 2.2
+CLOCK_SLICE_SPREAD = 0.50
+CLOCK_SRAM_OFFSET = 0.30
+CLOCK_PORT_SPREAD = 0.10
 HOLD_DELAY_CELLS  = sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1
 
 # routing
 ROUTE_THREADS     = 8
 ROUTE_SETUP_MARGIN = 0.10
-ROUTE_SLEW_MARGIN = 20
+# Detailed routes leave the global estimate in the crowded channels: at a slew margin of 20% on
+# the global routes, 27 pins were over the limit after detailed routing, and at 35% seven.
+ROUTE_SLEW_MARGIN = 35
 ROUTE_LAYER_ADJUSTMENTS = met1:0.2 met2:0.15 met3:0.05 met4:0.05
 DIODE_CELL        = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
@@ -116,9 +130,11 @@ FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc
 
 # ECO on the routed design
 # Its timing reads the same extraction as the sign-off and agreed with it within 10 ps on the
-# layout of signoff-2, so the margins only cover the last reroutes.
+# layout of signoff-2, so the setup and hold margins only cover the last reroutes. Its timer reads
+# the far-end slew of long nets up to 12% below the sign-off's (under 0.91 ns against 1.034 ns on
+# one 0.41 pF net), so slew keeps a margin of 15%.
 ECO_SETUP_MARGIN  = 0.03
 ECO_HOLD_MARGIN   = 0.03
-ECO_SLEW_MARGIN   = 5
+ECO_SLEW_MARGIN   = 15
 ECO_ROUNDS        = 5
 ECO_ANTENNA_MARGIN = 10

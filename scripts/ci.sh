@@ -40,6 +40,7 @@ signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench,size
 step flow make final
 signoff_step early_prd signoff/prd.toml --early build/prd/place/prd.def --out build/signoff/ci_early_prd
 step floorplan_check make check-floorplan
+step clock_budgets make clock-budgets
 step scan_shift make scan-shift CHECK_NETLIST=build/prd/final/prd.v
 step x_check_final make x-check CHECK_NETLIST=build/prd/final/prd.v
 step equivalence make equivalence
