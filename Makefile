@@ -279,7 +279,7 @@ EQUIV_NETLIST = $(or $(NETLIST),$(wildcard $(FINAL_DIR)/$(DESIGN_TOP).v),$(EQUIV
 
 .PHONY: equivalence
 equivalence: $(EQUIV_NETLIST)
-	bash tools/eqcheck.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
+	bash tools/equivalence.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 
 $(EQUIV_PLACED): $(PLACE_DIR)/$(DESIGN_TOP).def
 	@mkdir -p $(@D)
