@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence of a prd netlist with the RTL in functional mode: tools/eqcheck.sh NETLIST RUN_DIR
+# Equivalence of a prd netlist with the RTL in functional mode: tools/equivalence.sh NETLIST RUN_DIR
 #
 # Seen to fail on a run-time copy of the placed netlist with one and2_1 made an or2_1
 # (g_slice[0].u_slice/u_est/_05936_). eqcheck found no proof and ended INCONCLUSIVE (exit 2)
