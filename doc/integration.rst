@@ -9,7 +9,9 @@ interface document, and the design in the Symira-PRD specification. These notes 
 chip needs to place, connect and time the block.
 
 Every figure below comes from the hand-off build of commit d3af7f5 (``make handoff``) unless a
-section names another run.
+section names another run. The hand-off build of commit 55af060, on the same floorplan, passed
+every read-back too. Its clock arrivals differ by under 20 ps (``clk`` at the registers: 4.900,
+2.724 and 1.808 ns at ss, tt and ff), and its worst setup slack at ss is +0.202 ns.
 
 
 Pins
