@@ -75,8 +75,48 @@ typical-only view, so every slack here is an estimate.
      - 0 router, DRC and LVS clean
      - 90,484 synthesized and 113,197 placed cells, 1.18 mm2, 46.4% of the free core
 
+   * - floorplan trials m50 to m65, e1 to e5
+     - d3af7f5 with the settings of each
+     - global route on the placed clock tree (e4, e5 further)
+     - e4: -3.7 at global route; e5: -1.68 after detailed routing
+     - not timed
+     - not timed
+     - 0 to 3,777 gcell edges short of tracks; e4 overflows after repair
+     - e5: 0 router
+     - 56.5 to 59.5% of the free core at 3,077 to 3,099 um wide
+   * - eco-2
+     - d3af7f5
+     - ECO on the routed design, GDS, sign-off slack and electrical
+     - -0.0001 (1 endpoint)
+     - -0.0001
+     - +0.035 (shift, ff)
+     - none
+     - 0 router
+     - 46.7% of the free core
+   * - eco-3a
+     - d3af7f5, route slew margin 35
+     - ECO, GDS, sign-off slack, electrical, antenna, clocks, routing
+     - +0.397
+     - 0.00
+     - +0.044 (shift, ff)
+     - none
+     - 0 router
+     - 46.7% of the free core
+   * - eco-3
+     - 55af060
+     - ECO, GDS, sign-off slack, electrical, antenna, clocks, routing, then the whole run
+     - +0.202
+     - 0.00
+     - +0.044 (shift, ff)
+     - none
+     - 0 router
+     - 6.43 mm2 die, 46.7% of the free core
+
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
 ``route-1`` and ``route-2`` are in `routing.rst <routing.rst>`_, and the whole sign-off run on
 ``route-2`` in `signoff-1.rst <signoff-1.rst>`_; the ECO stage and the second whole run in
-`signoff-2.rst <signoff-2.rst>`_. ``layout.png`` is the routed layout of signoff-2.
+`signoff-2.rst <signoff-2.rst>`_. The floorplan trials are in `floorplan.rst <floorplan.rst>`_, with the congestion maps
+``congestion_*.png``, and eco-2 to eco-3 in `closure.rst <closure.rst>`_. ``layout.png`` is the
+routed layout of eco-3 (``make layout-picture``): each slice's cells in a colour of its own, the
+top-level logic, the SRAMs, the pins and the met5 straps.

@@ -1,0 +1,134 @@
+Closure on route-2's outline
+============================
+
+These runs took the layout of signoff-2 (setup -0.145 ns, 21 antenna nets, one slew pin) to a
+routed design that meets setup and hold in both modes at every corner, with no antenna violation.
+One pin stays over the slew limit.
+
+Setup: the correlator's rounding
+--------------------------------
+
+The four failing endpoints of signoff-2 ended at slice 2's correlator rounding, which added a
+rounding constant shifted by the repetition count in the same cycle as the product. The constant
+is fixed for a correlation pass, so it is now a register (commit 3732c6d, with signoff-2 as the
+reason). The bench, the same-cycle comparison, coverage and mutants passed on it again.
+
+Flow against sign-off
+---------------------
+
+The flow's timing on signoff-2's layout read 0.1 ns kinder than sign-off at ss, because the router's
+own extraction gave 8% less signal capacitance. The routing and ECO stages now extract with the
+sign-off's rules (calibre maximum at ss, minimum at ff) and its cut resistances, each corner in an
+OpenROAD session of its own, and read the LEFs that the sign-off reads (commit 140aea5). The ECO
+margins then fell to 0.03 ns for setup and hold. Run ``eco-3``, commit 55af060, flow's ECO report
+against ``signoff run --only slack,electrical,antenna,clocks,routing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, flow (ns)
+     - Setup, sign-off (ns)
+     - Hold, flow (ns)
+     - Hold, sign-off (ns)
+   * - func, ss
+     - +0.202
+     - +0.202
+     - +0.472
+     - +0.472
+   * - func, ff
+     - +3.336
+     - +3.336
+     - +0.114
+     - +0.114
+   * - shift, ss
+     - +11.686
+     - +11.650 (recovery)
+     - +0.232
+     - +0.266
+   * - shift, ff
+     - +18.336
+     - +18.336
+     - +0.044
+     - +0.044
+
+Setup and hold agree within 40 ps. Slew does not. The flow's timer puts its worst pin at 0.84 of
+the 1.0 ns limit, while sign-off reads 1.076 ns at ``load_slew26925/A`` on the same parasitics. On
+the run before (``eco-3a``) the same held for ``load_slew26903/A``: 1.034 ns at sign-off, under
+0.91 ns in the flow, on a net of 0.41 pF whose capacitance is identical in both SPEF files. The two
+timers differ in the far-end slew of long RC nets. The ECO stage's slew margin went from 5% to 15%
+on that evidence, which took this pin out but not the next one, so the item stays listed.
+
+Slew and detours
+----------------
+
+Every slew miss after the ECO sat at the input of a buffer that the ECO itself had added, on a net
+that detailed routing sent round an SRAM channel. On d3af7f5's layout, ``net24126`` ran from
+(624, 1432) down to y = 1120 and back up to (543, 1315), and carried 1.17 ns of delay on the worst
+setup path. The cause was the number of slew misses left for the ECO: at a slew margin of 20% on
+the global routes, 27 pins were over the limit after detailed routing. At 35% (``ROUTE_SLEW_MARGIN``)
+seven were, setup before the ECO rose from +0.119 to +0.397 ns, and the ECO needed fewer reroutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Before the ECO: setup ss, slew pins
+     - After the ECO (flow)
+     - Sign-off
+   * - eco-2
+     - d3af7f5
+     - +0.119, 27
+     - -0.001, 1 pin at 1.16
+     - setup -0.0001 (1 endpoint), 2 slew pins (1.157, 1.032), antennas pass
+   * - eco-3a
+     - d3af7f5 with route slew margin 35
+     - +0.397, 7
+     - +0.396, worst slew 0.94 of the limit
+     - slack passes, 1 slew pin (1.034), antennas pass
+   * - eco-3
+     - 55af060 (ECO slew margin 15)
+     - +0.397, 7
+     - +0.202, worst slew 0.84 of the limit
+     - slack passes, 1 slew pin (1.076), antennas pass
+
+Antennas
+--------
+
+The router now reads the platform's technology and cell LEFs, from which the sign-off takes its
+antenna rules, and repairs with a ratio margin of 10% after the ECO's reroutes. The sign-off's
+antenna check passes on eco-2, eco-3a and eco-3 (21 nets failed on signoff-2).
+
+Clock trees
+-----------
+
+``make clock-budgets`` on eco-3 (ss): latest arrival 5.45 ns against 5.5, slice spreads 0.35, 0.48
+and 0.42 ns against 0.5, SRAM clock pins within 0.19 ns of their slice's mean, port registers
+0.05 ns. After the tree and before routing the slices spread by 0.17 to 0.19 ns. The latest
+registers in each slice sit behind inferred clock gates whose registers lie up to 800 um apart, for
+example slice 1's timing registers behind ``clockgate$_4``, whose subtree takes 1.1 ns after the
+gate. A trial with ``-clone_clock_gates`` on the same placement reduced the slice spreads after the
+tree to 0.34, 0.29 and 0.23 ns, but the insertion grew from 4.6 to 5.7 ns, so it was not taken.
+The budgets and their derivation are in the specification's clocking section.
+
+Tests
+-----
+
+The bench gained three runs (clock_stop, test_reset, reenable). reenable failed on the frozen RTL:
+a disabled idle slice stopped its clock before it saw the disabling packet's toggle, so the next
+packet looked like none. Commit d3af7f5 fixes it with the failing run as the reason.
+
+Three mutants survived on that RTL: 20 (test enable inverted at slice 0's clock gate), 28
+(correlator ``r_valid`` not reset) and 96 (FFT ``out_valid`` not reset). The bench with probes
+(``prd_state_tb``, an extra bench) kills 20 and 28, which no port shows: 30 of 30 caught, 19 of 20
+in control logic. Mutant 96 survives. At the first slice clock edge after a core reset, the units
+that read the FFT output are idle from reset and ``out_valid`` reloads to 0, and a log of every
+memory access and report over two runs from two starts showed no difference. Extra benches do not
+count at a release, where the design's own bench reaches 28 of 30.
+
+Not run here
+------------
+
+The trial runs e4 and e5 are in floorplan.rst; e5's ECO stage stopped with a placement check
+failure (DPL-0033) and was not followed up.
