@@ -132,3 +132,14 @@ Not run here
 
 The trial runs e4 and e5 are in floorplan.rst; e5's ECO stage stopped with a placement check
 failure (DPL-0033) and was not followed up.
+
+Gate-level bench on the final netlist
+-------------------------------------
+
+In the whole run on eco-3, the bench run test_reset failed on the final netlist from all four
+starts with no report (it passes on RTL and on the synthesized netlist). The run holds
+``test_mode`` high through functional traffic. Synthesis ties the test enable of the inferred clock
+gates low, and the scan step connects it to ``test_mode``, so in the final netlist every register
+with an enable loads on every cycle in test mode. The run therefore expects function that the
+specification does not give with ``test_mode`` high. It stays in the bench as a listed miss
+(``gatesim`` in signoff/pending); the fix is a test that releases ``test_mode`` before the traffic.

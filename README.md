@@ -9,58 +9,79 @@ and fifteen SRAM macros, at 100 MHz on the slow corner.
 
 ![routed layout](runs/layout.png)
 
-The routed layout: three slice columns west to east, each with its tone store (turned) beside the
-symbol buffer and the third accumulator bank in the upper row, and two accumulator banks in the
-lower row; all 221 pins on the north edge; met5 power straps across the die.
+The routed layout (run eco-3, commit 55af060): three slice columns west to east, each slice's
+cells in a colour of its own and the top-level logic in red, with the tone store beside the symbol
+buffer and the third accumulator bank in the upper row and two accumulator banks in the lower row;
+all 221 pins on the north edge; met5 power straps across the die.
 
-**The design is not signed off.** The last whole sign-off run passes 26 checks and fails three
-(slack, electrical, antenna), each listed with its figure in `signoff/pending` and below.
+**The design is not signed off.** On eco-3 every timing, antenna, clock and routing check passes,
+and three items stay open, each listed with its figure in `signoff/pending`: one pin 7.6% over the
+slew limit, the die area and the starting utilization.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run `signoff-2` on commit 59f456a (runs/README.rst);
-bench figures from the same run. Slack and power figures rest on the SRAMs' typical-only view and
-are estimates.
+Layout figures come from run eco-3 on commit 55af060 (runs/README.rst, runs/closure.rst), with
+sign-off's `--only slack,electrical,antenna,clocks,routing`; IR drop, DRC and LVS from signoff-2
+on 59f456a, the same floorplan. Bench figures come from the sign-off's bench on d3af7f5 and later.
+Slack and power figures rest on the SRAMs' typical-only view and are estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup -0.145 ns on 4 endpoints of slice 2's correlator rounding, func at ss; every other mode and corner met | open |
-| Hold | no negative slack, ss to ff | met in both modes at all three corners | met |
-| Size | about 86,000 cells, 15 SRAMs | 90,484 synthesized cells (113,197 placed with taps, tree, repair and ECO cells), 15 SRAMs | met |
-| Outline | 1.6:1, long edge north, under 7 mm2 | 3,199 x 2,010 um (1.59:1), 6.43 mm2 | met |
-| Starting utilization | 56%, whole core and each region | 46.4% after placement (regions 45.8 to 47.0%): channels widened to route | open (listed) |
+| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup +0.202 ns at ss (func), every mode and corner met | met |
+| Hold | no negative slack, ss to ff | +0.044 ns worst (shift, ff) | met |
+| Size | about 86,000 cells, 15 SRAMs | 89,388 synthesized cells, 15 SRAMs | met |
+| Outline | 1.6:1, long edge north, at most 5.96 mm2 (the specification's goal) | 3,199 x 2,010 um, 6.43 mm2 | open (listed) |
+| Starting utilization | 56%, whole core and each region | 46.7% after placement; 56% routed globally but did not close (runs/floorplan.rst) | open (listed) |
 | Pins | every interface on the north edge, in order | 221 pins on the north edge in the pin-order file's order | met |
-| Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations, LVS clean | met |
-| Static IR drop | 3% per rail, 5 and 3 mW per SRAM | 1.10% (19.9 mV), fed at both ends of every met5 strap; 199 mW in all, 136 mW of it the SRAMs' estimate | met |
+| Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations | met |
+| Static IR drop | 3% per rail | 1.10% (signoff-2) | met |
 | Report latency | at most 4,000 cycles | 3,739 cycles | met |
 | Lost beats | 0 at full rate | 0 | met |
-| Scan | full scan, eight chains | 20,284 scan flops in 8 chains of 2,535 or 2,536, 4 lockup latches; shift simulation passes | met |
-| Antennas | no violation | 21 nets up to 4% over in the sign-off's reading, which the router's check passes | open |
-| Slew | Liberty's and 1.0 ns | 1 pin at 1.67 ns | open |
-| IHP reference | synthesizes at 8.0 ns with no unmapped instance | 103,960 cells, no unmapped instance | met |
-| Both memory mappings | every report in the same cycle | all 9 runs, every report in the same cycle | met |
+| Scan | full scan, eight chains | 8 chains with lockup latches; shift simulation passes | met |
+| Antennas | no violation | none in the sign-off's reading | met |
+| Slew | Liberty's and 1.0 ns | 1 pin at 1.076 ns (`load_slew26925/A`) | open (listed) |
+| Clock tree budgets | specification's clocking section | insertion 5.45 ns, slice spreads 0.35 to 0.48 ns, all within budget | met |
+| IHP reference | synthesizes at 8.0 ns with no unmapped instance | 105,602 cells, 3.79 mm2, no unmapped instance | met |
+| Both memory mappings | every report in the same cycle | all 12 runs pass on both mappings | met |
 
 ## Status
 
 Closed:
 
 - The full-size RTL of every unit and both memory mappings. RTL freeze holds from commit
-  8747955; a later RTL change needs a reason from a report, a review or a failing test.
-- The reference model and the nine bench runs, which pass on the RTL with both mappings and on
-  the synthesized and final netlists from random starts; coverage (90% of lines and branches) and
-  mutants (26 of 30, 18 of 20 in control logic) pass.
+  8747955; two later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
+  failing bench run).
+- The reference model and twelve bench runs, plus a bench with probes on the clock gates and
+  memories; coverage (98.2% of lines) and mutants (30 of 30, 19 of 20 in control logic; the
+  design's own bench alone catches 28 of 30).
 - The flow from synthesis through placement, clock tree, routing, a scripted ECO stage and the
-  GDS; equivalence of every netlist with the RTL; DRC and LVS clean; crossings, structure,
-  constraints, clocks, IR drop and power.
-- The project's own checks: the floorplan check, the scan shift through every chain, the
-  four-state check after reset, the same-cycle comparison of the mappings, and the long run at 64
-  and 128 repetitions.
+  GDS, with the flow's setup and hold within 40 ps of the sign-off's.
+- The hand-off views (`make handoff`), each read back: the LEF and the timing models under a small
+  top that instantiates the block, the GDS in KLayout against the LEF and the netlist, and each
+  SPEF with the netlist in the timer. Not read back: the supply netlist, and whether met1 to met4
+  of the GDS lie inside the LEF's obstructions. See doc/integration.rst.
 
 Open, each listed in `signoff/pending` with its cause:
 
-- Setup of -0.145 ns on four endpoints of slice 2's correlator rounding after the ECO stage.
-- 21 antenna nets slightly over the sign-off's limit, and one pin over the slew limit.
-- The starting utilization of 56%, which did not route; the die grew instead.
+- One pin at 1.076 ns slew against 1.0 ns. The flow's timer reads it under 0.84 ns on the same
+  parasitics, so the ECO stage does not see it.
+- The die area (6.43 against 5.96 mm2) and the 56% starting utilization: the best arrangement at
+  56% routes globally, but overflows after repair and its timing does not close.
+- Mutant 96 (FFT `out_valid` not reset) survives; no port or memory access shows it.
+- The bench run test_reset fails on the final netlist, because it expects function with
+  `test_mode` high (listed as `gatesim`).
+
+## Release 1.0
+
+Release 1.0 is commit 55af060 with the records that follow it, tagged `v1.0`. Its whole sign-off
+run (`signoff run signoff/prd.toml --record` on the build of 55af060, not from a fresh clone)
+passed lock, design, bench, size, coverage, mutants, structure, crossings, equiv, rtl, placement,
+macros, grid, routing, antenna, parasitics, corners, slack, clocks, sdc, constrained, exceptions,
+power, ir and lvs. It failed electrical (the slew pin above) and gatesim: the bench run test_reset
+holds `test_mode` high through functional traffic, which the final netlist, whose inferred clock
+gates `test_mode` opens, does not serve (runs/closure.rst). Both are listed in `signoff/pending`.
+DRC and the verdict line of that run were not read before this commit, and the release bars
+(`signoff run signoff/prd.toml --release`) were not run, because items are still open.
 
 ## Layout of the repository
 
@@ -89,6 +110,7 @@ a cache folder.
     make synth-ihp    # the IHP reference synthesis
     make ci           # every check of a landing; .ci/run calls it
     make signoff      # the whole sign-off run and the project's own checks
+    make handoff      # the hand-off views in build/prd/handoff, each read back
 
 `make ci` is the test command: the model's self-test, the regeneration of the cases, the sign-off
 function checks (bench, coverage, mutants) for both kits, the same-cycle comparison, the
