@@ -74,14 +74,14 @@ Open, each listed in `signoff/pending` with its cause:
 ## Release 1.0
 
 Release 1.0 is commit 55af060 with the records that follow it, tagged `v1.0`. Its whole sign-off
-run (`signoff run signoff/prd.toml --record` on the build of 55af060, not from a fresh clone)
-passed lock, design, bench, size, coverage, mutants, structure, crossings, equiv, rtl, placement,
-macros, grid, routing, antenna, parasitics, corners, slack, clocks, sdc, constrained, exceptions,
-power, ir and lvs. It failed electrical (the slew pin above) and gatesim: the bench run test_reset
-holds `test_mode` high through functional traffic, which the final netlist, whose inferred clock
-gates `test_mode` opens, does not serve (runs/closure.rst). Both are listed in `signoff/pending`.
-DRC and the verdict line of that run were not read before this commit, and the release bars
-(`signoff run signoff/prd.toml --release`) were not run, because items are still open.
+run (`signoff run signoff/prd.toml --record` on the build of 55af060, not from a fresh clone) ended
+in **SIGNOFF FAIL**: 26 checks passed, DRC and LVS among them, the die-area goal was open, and two
+checks failed. electrical is the slew pin above. gatesim is the bench run test_reset, which holds
+`test_mode` high through functional traffic that the final netlist, whose inferred clock gates
+`test_mode` opens, does not serve (runs/closure.rst). Their rows in `signoff/pending` did not
+match the sign-off's item names at that run and were renamed after it. The release bars
+(`signoff run signoff/prd.toml --release`) were not run, because items are still open. The run's
+figures are in `runs/signoff.csv`.
 
 ## Layout of the repository
 
