@@ -283,8 +283,10 @@ so one tester clock shifts all chains. There are three, ``scan_lockup_3_75``,
 ``scan_lockup_4_660`` and ``scan_lockup_5_487``.
 
 During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
-tester clock. ``test_mode`` opens every clock gate and hands the resets to the pins. Outside
-scan, ``test_mode`` and ``scan_en`` must be tied or driven to 0.
+tester clock. ``test_mode`` opens the slice clock gates and hands the resets to the pins;
+``scan_en`` opens the register banks' clock gates. With ``scan_en`` = 0 the block keeps its
+function, also with ``test_mode`` = 1, as in capture. Outside scan, ``test_mode`` and ``scan_en``
+must be tied or driven to 0.
 
 
 Hand-off views

@@ -74,12 +74,12 @@ pin-order file, starting with ``smp_data[0]``. Buses run LSB first.
      - in
      - 1
      - static in functional mode
-     - opens the clock gates and bypasses the reset synchronizers
+     - opens the slice clock gates and bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1
      - static in functional mode
-     - scan shift enable
+     - scan shift enable; also opens the register banks' clock gates
    * - ``scan_in``
      - in
      - 8

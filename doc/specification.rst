@@ -727,8 +727,11 @@ between a macro and its capture register. ``smp_clk`` has a small tree in the no
 
 Scan replaces every flip-flop. Eight balanced chains are stitched by location after a first global
 placement, with a lockup latch wherever a chain passes from one clock tree to the other. In
-``shift`` one tester clock drives both clock ports. ``test_mode`` opens the clock gates through its
-test enable and bypasses the reset synchronizers, so reset is controlled from the pins.
+``shift`` one tester clock drives both clock ports. ``test_mode`` opens the slice clock gates
+through their test enable and bypasses the reset synchronizers, so reset is controlled from the
+pins. The gates of the register banks, which synthesis infers from the enables, take ``scan_en``
+on their test enable: they are open during shift and act on their enables otherwise, so that the
+netlist keeps the RTL's function whenever ``scan_en`` is 0, with ``test_mode`` high too (capture).
 ``scan_out`` is tied low in the RTL and connected by the scan step.
 
 Clock tree budgets

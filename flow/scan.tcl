@@ -1,7 +1,10 @@
 # Scan insertion of prd on the database
 #
-# scan_swap runs after the floorplan: every flip-flop becomes its scan twin, and every clock
-# gate takes test_mode on its test enable. scan_stitch runs after a first global placement and
+# scan_swap runs after the floorplan: every flip-flop becomes its scan twin. The clock gates that
+# synthesis infers for registers with enables take scan_en on their test enable, so that the
+# netlist keeps the RTL's function whenever scan_en is 0 (capture, or test_mode held high).
+# Synthesis writes them with the test enable tied low or open. The RTL's slice gates already take
+# test_mode on their test enable and are left as they are. scan_stitch runs after a first global placement and
 # links the flops into balanced chains by location.
 
 proc scan_twin {master} {
@@ -45,9 +48,9 @@ proc tie_driven {net} {
 proc scan_swap {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set test_mode [[$block findBTerm test_mode] getNet]
+    set scan_enable [[$block findBTerm scan_en] getNet]
     set flops 0
-    set gates 0
+    set inferred 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
@@ -56,18 +59,18 @@ proc scan_swap {} {
             incr flops
         } elseif {[regexp {^sky130_fd_sc_hd__dlclkp_([0-9]+)$} $name -> size]} {
             set inst [replace_master $inst [$db findMaster sky130_fd_sc_hd__sdlclkp_$size]]
-            [$inst findITerm SCE] connect $test_mode
-            incr gates
+            [$inst findITerm SCE] connect $scan_enable
+            incr inferred
         } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $name]} {
             set enable [$inst findITerm SCE]
             if {[$enable getNet] eq "NULL" || [tie_driven [$enable getNet]]} {
                 $enable disconnect
-                $enable connect $test_mode
-                incr gates
+                $enable connect $scan_enable
+                incr inferred
             }
         }
     }
-    puts "scan: $flops flip-flops swapped, $gates clock gates held open by test_mode"
+    puts "scan: $flops flip-flops swapped, $inferred inferred clock gates held open by scan_en"
 }
 
 # Follows a clock pin back through buffers, inverters and clock gates to its port.

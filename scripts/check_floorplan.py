@@ -256,6 +256,30 @@ def main():
             off_enable.append(name)
     check.expect(not off_enable, f"{len(off_enable)} scan flops whose enable is not scan_en, such as {off_enable[:3]}")
 
+    # clock gates: the RTL's slice gates take test_mode on their test enable, every gate that
+    # synthesis inferred takes scan_en, so that the netlist keeps the RTL's function with scan_en low
+    def source_port(net):
+        inversions = 0
+        for _ in range(32):
+            inst = driver(net) if net is not None else None
+            if inst is None or not re.search(r"__(clk)?(buf|inv)_", inst.getMaster().getName()):
+                break
+            if re.search(r"__(clk)?inv_", inst.getMaster().getName()):
+                inversions += 1
+            net = inst.findITerm("A").getNet()
+        return None if net is None or inversions % 2 else net.getName()
+    gates = [inst for inst in cells if re.match(r"^sky130_fd_sc_hd__s?dlclkp_\d+$", inst.getMaster().getName())]
+    check.expect(gates, "no clock gate found")
+    wrong_gates = []
+    for inst in gates:
+        port = "test_mode" if re.search(r"u_slice_cg", inst.getName()) else "scan_en"
+        expected = block.findBTerm(port).getNet().getName()
+        sce = inst.findITerm("SCE")
+        found = source_port(sce.getNet()) if sce is not None else None
+        if found != expected:
+            wrong_gates.append(f"{inst.getName()} ({found} for {port})")
+    check.expect(not wrong_gates, f"{len(wrong_gates)} of {len(gates)} clock gates whose test enable is not as specified, such as {wrong_gates[:3]}")
+
     chain_count = int(settings["SCAN_CHAINS"])
     lengths = []
     on_chains = set()
