@@ -137,9 +137,9 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 # routed wires with a margin, then incremental routes and fill
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl
+             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl
 ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-             $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
@@ -294,10 +294,11 @@ power-sources: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(OPENROAD) -python -exit flow/power_sources.py $(FINAL_DIR)/$(DESIGN_TOP).def signoff/prd_power.toml \
 	    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
-# the whole sign-off of both configurations and the project's own checks, from a clean build
+# the whole sign-off of both configurations and the project's own checks, from a clean build;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
 signoff: final synth-ihp
-	signoff run signoff/prd.toml --out build/signoff/prd
+	signoff run signoff/prd.toml $(SIGNOFF_ARGS) --out build/signoff/prd
 	signoff run signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/prd_ihp
 	$(MAKE) check-floorplan
 	$(MAKE) clock-budgets

@@ -114,6 +114,85 @@ proc finish_edits {} {
     extract_corners $::scenes
 }
 
+# Slew as the sign-off's timer reads it: flow/slew_check.tcl in OpenROAD on the present wires and
+# the slow corner's SPEF that extract_corners has just written. Returns the pins over the limit
+# less ECO_SIGNOFF_SLEW_MARGIN percent. A check that can't run stops the stage.
+proc signoff_slew_pins {} {
+    set ::env(CHECK_DEF) $::env(RESULT_DIR)/slew_check.def
+    set ::env(CHECK_LEFS) [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(SRAM_LEFS)]
+    set ::env(CHECK_SPEF) $::env(RESULT_DIR)/slow.spef
+    set ::env(CHECK_SLEW_MARGIN) $::env(ECO_SIGNOFF_SLEW_MARGIN)
+    set ::env(CHECK_OUT) $::env(RESULT_DIR)/slew_check.txt
+    set log $::env(RESULT_DIR)/slew_check.log
+    file delete -force $::env(CHECK_OUT) $log
+    write_def $::env(CHECK_DEF)
+    set status [catch {exec $::env(OPENROAD) -no_init -no_splash -threads $::env(THREADS) -exit \
+        $::env(FLOW_DIR)/slew_check.tcl >& $log} message]
+    file delete $::env(CHECK_DEF)
+    set text [expr {[file exists $log] ? [read [open $log]] : ""}]
+    if {$status || ![regexp -line {^slew check: .*$} $text summary] || ![file exists $::env(CHECK_OUT)]} {
+        error "eco: the sign-off slew check did not finish: $message (see $log)"
+    }
+    puts "eco: $summary"
+    set pins {}
+    foreach line [split [read [open $::env(CHECK_OUT)]] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+) ([0-9.]+) ([0-9.]+)$} $line -> pin slew limit]} {
+            error "eco: unread line of the slew check: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# The nets of pins that the sign-off's timer reads over the slew limit went round crowded
+# channels (eco-3: 2.3 kohm and 0.42 pF between cells 200 um apart). Each gets a length limit
+# from its pins' box, which the router keeps to and gives way on last, and loses its wires, so
+# that finish_edits routes it again; a net whose box is longer than ECO_SLEW_BUFFER_LENGTH also
+# gets a buffer between its driver and its loads.
+proc limit_detours {pins} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+        set net [$iterm getNet]
+        if {[dict exists $::detours [$net getName]]} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            set box [[$other getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+        set box_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set box_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set hpwl [expr {$box_x + $box_y}]
+        set name [$net getName]
+        if {$hpwl > $::env(ECO_SLEW_BUFFER_LENGTH)} {
+            set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+            set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+            insert_buffer -net [get_nets $name] -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
+                -buffer_name eco_detour -net_name eco_detour
+            set hpwl [expr {$hpwl / 2.0}]
+        }
+        set length [expr {1.5 * $hpwl + 50.0}]
+        set_net_routing -max_length $length [get_nets $name]
+        dict set ::detours $name $length
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        # a pin taken off and put back marks the net as changed for the incremental global route
+        $iterm disconnect
+        $iterm connect $net
+        puts [format "eco: %s over the slew limit at sign-off; net %s, pins' box %.0f um, held to %.0f um" \
+            $pin $name $hpwl $length]
+    }
+}
+
 proc route_in_detail {} {
     set start [clock seconds]
     set_thread_count $::env(ROUTE_THREADS)
@@ -181,8 +260,11 @@ repair_slew_setup_hold
 finish_edits
 report_figures round1
 
-# Later rounds for what the new wires still leave, mostly nets that detour round the SRAMs
-set limit [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+# Later rounds for what the new wires still leave, mostly nets that detour round the SRAMs. Slew
+# is judged by the sign-off's timer: the layout tool's own reading put pins at up to 2.8 times
+# the limit that the sign-off's timer read under 0.8 of it, and rounds spent on those moved setup
+# by up to 1.1 ns (eco-3 with this check).
+set ::detours {}
 for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set missed 0
     foreach scene $scenes {
@@ -191,8 +273,10 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     set share [worst_slew_share]
     puts [format "eco: round %d, %d setup and hold misses, worst slew at %.2f of its limit" $round $missed $share]
-    if {!$missed && $share <= $limit} break
+    set over [signoff_slew_pins]
+    if {!$missed && ![llength $over]} break
     begin_edits
+    limit_detours $over
     repair_slew_setup_hold
     finish_edits
     report_figures round$round
@@ -205,6 +289,21 @@ repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin $::env(ECO_ANTENN
 global_connect
 route_in_detail
 check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
+
+# The diodes' reroutes can send a net round a channel again: what the sign-off's timer then reads
+# over the slew limit is routed again under a length limit, and the antennas are repaired again.
+for {set try 1} {$try <= 2} {incr try} {
+    extract_corners {slow}
+    set over [signoff_slew_pins]
+    if {![llength $over]} break
+    begin_edits
+    limit_detours $over
+    finish_edits
+    repair_antennas $::env(DIODE_CELL) -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    global_connect
+    route_in_detail
+    check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
+}
 
 # fill
 filler_placement $::env(FILL_CELLS)
@@ -221,6 +320,8 @@ report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_figures after
 puts [format "eco: worst slew at %.2f of its limit" [worst_slew_share]]
+set over [signoff_slew_pins]
+puts "eco: [llength $over] pins over the slew limit less [set ::env(ECO_SIGNOFF_SLEW_MARGIN)]% at sign-off's reading"
 
 # The router's check of the finished layout must find nothing.
 detailed_route -check_only -output_drc $::env(RESULT_DIR)/drc.rpt

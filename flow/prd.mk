@@ -131,10 +131,17 @@ FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc
 # ECO on the routed design
 # Its timing reads the same extraction as the sign-off and agreed with it within 10 ps on the
 # layout of signoff-2, so the setup and hold margins only cover the last reroutes. Its timer reads
-# the far-end slew of long nets up to 12% below the sign-off's (under 0.91 ns against 1.034 ns on
-# one 0.41 pF net), so slew keeps a margin of 15%.
+# the far-end slew of long RC nets lower than the sign-off's (0.695 ns against 1.076 ns on one
+# 0.42 pF net of eco-3, on the same SPEF), so its own slew repair keeps a margin of 15%.
 ECO_SETUP_MARGIN  = 0.03
 ECO_HOLD_MARGIN   = 0.03
 ECO_SLEW_MARGIN   = 15
+# The stage also reads slew with the sign-off's timer (flow/slew_check.tcl), which read that 0.42 pF
+# net's far end at 1.076 ns, as the sign-off did. A pin over the limit less this margin gets its
+# net routed again under a length limit, with a buffer where the pins lie further apart than the
+# length below. The margin covers the difference between the flow's extraction and the sign-off's.
+ECO_SIGNOFF_SLEW_MARGIN = 5
+ECO_SLEW_BUFFER   = sky130_fd_sc_hd__buf_8
+ECO_SLEW_BUFFER_LENGTH = 600
 ECO_ROUNDS        = 5
 ECO_ANTENNA_MARGIN = 10
