@@ -52,12 +52,12 @@ against ``signoff run --only slack,electrical,antenna,clocks,routing``:
      - +0.044
      - +0.044
 
-Setup and hold agree within 40 ps. Slew does not. The flow's timer puts its worst pin at 0.84 of
-the 1.0 ns limit, while sign-off reads 1.076 ns at ``load_slew26925/A`` on the same parasitics. On
+Setup and hold agree within 40 ps. Slew did not. The flow's timer put its worst pin at 0.84 of
+the 1.0 ns limit, while sign-off read 1.076 ns at ``load_slew26925/A`` on the same parasitics. On
 the run before (``eco-3a``) the same held for ``load_slew26903/A``: 1.034 ns at sign-off, under
-0.91 ns in the flow, on a net of 0.41 pF whose capacitance is identical in both SPEF files. The two
-timers differ in the far-end slew of long RC nets. The ECO stage's slew margin went from 5% to 15%
-on that evidence, which took this pin out but not the next one, so the item stays listed.
+0.91 ns in the flow, on a net of 0.41 pF whose capacitance is identical in both SPEF files. The ECO
+stage's slew margin went from 5% to 15% on that evidence, which took this pin out but not the
+next one. The section "Slew at the sign-off's reading" below found the cause and closed it.
 
 Slew and detours
 ----------------
@@ -92,6 +92,43 @@ seven were, setup before the ECO rose from +0.119 to +0.397 ns, and the ECO need
      - +0.397, 7
      - +0.202, worst slew 0.84 of the limit
      - slack passes, 1 slew pin (1.076), antennas pass
+
+Slew at the sign-off's reading
+------------------------------
+
+On eco-3's layout, the net into ``load_slew26925/A`` (``net24055``) joins two cells 200 um apart,
+but detailed routing had sent it from x = 409 to 1,084 um and y = 920 to 1,415 um round slice 0's
+SRAM channel: 0.42 pF and 2.3 kohm in 42 segments. Its far end was timed three ways on the same
+SPEF: the layout tool's timer read 0.695 ns, and OpenROAD, whose timer the sign-off runs, read
+1.076 ns with the sign-off's SPEF and with the flow's own, so the two extractions agree and the
+timers differ. An RC product of about 1 ns makes the higher reading the physical one.
+
+The ECO stage now also reads slew in OpenROAD (``flow/slew_check.tcl``, ss, func, on the stage's
+own DEF and SPEF), lists the pins over the limit less 5% (``ECO_SIGNOFF_SLEW_MARGIN``), and routes
+each listed net again under a length limit from its pins' box (1.5 times the box plus 50 um), with
+a buffer where the pins lie more than 600 um apart. Rounds end when setup and hold are met and this
+check lists nothing. The layout tool's own slew share no longer keeps rounds going: it put pins at
+up to 2.8 times the limit where OpenROAD read under 0.8, and rounds spent on those moved setup by
+up to 1.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ECO rounds, nets held to a length
+     - After the ECO (flow)
+     - Sign-off
+   * - eco-4a
+     - 55af060's routed layout with the check (7d50c53 less its loop condition)
+     - 5 rounds, 5 nets in round 2 (boxes of 228 to 472 um)
+     - setup +0.396 ns, hold +0.044 ns, slew 0.792 of the limit at OpenROAD's reading
+     - electrical, slack, antenna and routing pass; no pin over the slew limit
+   * - eco-4
+     - f51ecdf and 7d50c53, full rebuild
+     - 2 rounds, none listed
+     - setup +0.244 ns, hold +0.034 ns (shift, ff), slew 0.855 of the limit
+     - electrical, equiv and clocks pass (signoff --only)
 
 Antennas
 --------
@@ -141,5 +178,14 @@ starts with no report (it passes on RTL and on the synthesized netlist). The run
 ``test_mode`` high through functional traffic. Synthesis ties the test enable of the inferred clock
 gates low, and the scan step connects it to ``test_mode``, so in the final netlist every register
 with an enable loads on every cycle in test mode. The run therefore expects function that the
-specification does not give with ``test_mode`` high. It stays in the bench as a listed miss
-(``gatesim`` in signoff/pending); the fix is a test that releases ``test_mode`` before the traffic.
+specification did not give with ``test_mode`` high, and it was listed (``gatesim`` in
+signoff/pending).
+
+The cause lay in the scan step, not in the run: the inferred gates are no part of the RTL, and
+holding them open with ``test_mode`` made the netlist differ from the RTL whenever ``test_mode``
+is high, in capture too. Commit f51ecdf connects their test enable to ``scan_en`` (the RTL's three
+slice gates keep ``test_mode``), so that the netlist keeps the RTL's function whenever ``scan_en``
+is 0; the specification's clocking section says so. The floorplan check traces every gate's test
+enable to its port and failed on eco-3's placement with 837 of 840 gates on ``test_mode``. On the
+rebuild eco-4, ``signoff run --only gatesim`` passed test_reset from every start (24 of 25 items,
+the 25th being the pending row, now removed), and equiv, clocks and electrical passed.
