@@ -28,6 +28,61 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# The slice clock gates sit in the north band above the centre of their columns, as the
+# specification's clocking section says, and stay fixed there. Left to the placer, slice 0's gate
+# went to (422, 1137) um, below its upper SRAM row, and clk's tree took 3.1 ns to reach it: 7.4 ns
+# of insertion at ss against the 5.5 ns budget (commit f51ecdf, runs/closure.rst).
+proc fix_slice_gates {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set column [expr {([$core xMax] - [$core xMin]) / 3.0}]
+    set target_y [expr {[$core yMax] - round($::env(NORTH_BAND) / 2.0 * $dbu)}]
+    for {set slice 0} {$slice < 3} {incr slice} {
+        set inst [$block findInst "g_slice\\\[$slice\\\].u_slice_cg.u_cell"]
+        if {$inst eq "NULL"} { error "place: no clock gate for slice $slice" }
+        set width [[$inst getMaster] getWidth]
+        set target_x [expr {round([$core xMin] + ($slice + 0.5) * $column)}]
+        set row ""
+        foreach candidate [$block getRows] {
+            set box [$candidate getBBox]
+            if {[$box yMin] <= $target_y && $target_y < [$box yMax] && [$box xMin] <= $target_x && $target_x < [$box xMax]} {
+                set row $candidate
+                break
+            }
+        }
+        if {$row eq ""} { error "place: no row at the clock gate place of slice $slice" }
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        # cells already in that row near the target: taps, and nothing else before placement
+        set taken {}
+        foreach other [$block getInsts] {
+            if {[$other getPlacementStatus] eq "NONE" || [$other getPlacementStatus] eq "UNPLACED"} continue
+            set obox [$other getBBox]
+            if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+            if {[$obox xMax] < $target_x - 100 * $dbu || [$obox xMin] > $target_x + 100 * $dbu} continue
+            lappend taken [list [$obox xMin] [$obox xMax]]
+        }
+        set x [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+        for {set step 0} {$step < 400} {incr step} {
+            set free 1
+            foreach span $taken {
+                lassign $span a b
+                if {$x < $b && $x + $width > $a} { set free 0; break }
+            }
+            if {$free} break
+            incr x $site
+        }
+        if {!$free} { error "place: no room for the clock gate of slice $slice" }
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus FIRM
+        puts [format "place: clock gate of slice %d fixed at (%.1f, %.1f) um" $slice \
+            [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    }
+}
+fix_slice_gates
+
 # first global placement, to find where the flops lie
 set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
