@@ -133,6 +133,10 @@ proc signoff_slew_pins {} {
     if {$status || ![regexp -line {^slew check: .*$} $text summary] || ![file exists $::env(CHECK_OUT)]} {
         error "eco: the sign-off slew check did not finish: $message (see $log)"
     }
+    # every net of the SPEF must be found in the design, or its pins are timed without wires
+    if {[regexp -line {^.*STA-1650.*$} $text unfound]} {
+        error "eco: the sign-off slew check left nets of the SPEF unannotated: $unfound"
+    }
     puts "eco: $summary"
     set pins {}
     foreach line [split [read [open $::env(CHECK_OUT)]] \n] {
@@ -177,12 +181,17 @@ proc limit_detours {pins} {
         if {$hpwl > $::env(ECO_SLEW_BUFFER_LENGTH)} {
             set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
             set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
-            insert_buffer -net [get_nets $name] -buffer_cell $::env(ECO_SLEW_BUFFER) -location [list $x $y] \
-                -buffer_name eco_detour -net_name eco_detour
-            set hpwl [expr {$hpwl / 2.0}]
+            if {[catch {insert_buffer -net [get_nets $name] -buffer_cell $::env(ECO_SLEW_BUFFER) \
+                    -location [list $x $y] -buffer_name eco_detour -net_name eco_detour} message]} {
+                puts "eco: no buffer on $name: $message"
+            } else {
+                set hpwl [expr {$hpwl / 2.0}]
+            }
         }
         set length [expr {1.5 * $hpwl + 50.0}]
-        set_net_routing -max_length $length [get_nets $name]
+        if {[catch {set_net_routing -max_length $length [get_nets $name]} message]} {
+            puts "eco: no length limit on $name: $message"
+        }
         dict set ::detours $name $length
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         # a pin taken off and put back marks the net as changed for the incremental global route

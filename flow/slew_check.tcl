@@ -14,7 +14,16 @@ read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
+# The design is flat, and many of its names hold a '/', which the SPEF's divider would split: the
+# SPEF is read through a copy whose divider is '|', as the sign-off reads its own. Read as it was,
+# over a thousand nets inside the slices went unannotated, and five pins that the sign-off read at
+# up to 1.81 ns were missed (eco-5).
+set copy $::env(CHECK_OUT).spef
+exec sed {1,40s/^\*DIVIDER .*/*DIVIDER |/} $::env(CHECK_SPEF) > $copy
+sta::set_path_divider |
+read_spef $copy
+sta::set_path_divider /
+file delete $copy
 
 set factor [expr {1.0 - $::env(CHECK_SLEW_MARGIN) / 100.0}]
 with_output_to_variable text {report_check_types -max_slew -max_count 2000 -digits 4}
