@@ -8,10 +8,9 @@ uplink controller, which takes its reports. The ports and their rules are in the
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of commit d3af7f5 (``make handoff``) unless a
-section names another run. The hand-off build of commit 55af060, on the same floorplan, passed
-every read-back too. Its clock arrivals differ by under 20 ps (``clk`` at the registers: 4.900,
-2.724 and 1.808 ns at ss, tt and ff), and its worst setup slack at ss is +0.202 ns.
+Every figure below comes from the hand-off build of commit 5978313 (run eco-6, ``make handoff``)
+unless a section names another run; every read-back passed on it. The hand-off builds of d3af7f5
+and 55af060 had the same outline, pins and grid.
 
 
 Pins
@@ -77,10 +76,11 @@ exactly where the LEF obstructs them, which the GDS read-back checks, so nothing
 drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
-with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). The second whole
-sign-off run (of the same floorplan, recorded in the runs table) read 1.10% on VPWR (19.9 mV) and
-1.09% on VGND (19.6 mV) with 199 mW in all. The chip's own drop up to the strap ends adds to this
-and must be budgeted at the chip level. The IR drop was not run again on the hand-off build.
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). The whole sign-off run
+signoff-4 (run eco-5, the hand-off build's routed layout before its last ECO stage) read 1.10% on
+VPWR (19.9 mV) and 1.09% on VGND (19.6 mV) with 201 mW in all. The chip's own drop up to the strap
+ends adds to this and must be budgeted at the chip level. The IR drop was not run on the hand-off
+build itself.
 
 
 Clocks
@@ -119,34 +119,34 @@ registers, which is the reference of the port budgets.
      - Mean (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 4.70
-     - 5.29
-     - 4.88
+     - 5.07
+     - 5.56
+     - 5.28
    * - ss_100C_1v60
      - ``smp_clk``
-     - 4.81
-     - 4.96
-     - 4.91
+     - 5.28
+     - 5.43
+     - 5.39
    * - tt_025C_1v80
      - ``clk``
-     - 2.59
-     - 2.92
-     - 2.72
+     - 2.77
+     - 3.08
+     - 2.93
    * - tt_025C_1v80
      - ``smp_clk``
-     - 2.62
-     - 2.71
-     - 2.68
+     - 2.88
+     - 2.97
+     - 2.95
    * - ff_n40C_1v95
      - ``clk``
-     - 1.71
-     - 1.92
-     - 1.80
+     - 1.83
+     - 2.02
+     - 1.94
    * - ff_n40C_1v95
      - ``smp_clk``
-     - 1.74
-     - 1.79
-     - 1.78
+     - 1.90
+     - 1.96
+     - 1.95
 
 The chip should balance each clock so that it reaches the block's pin earlier than its own
 registers by the mean arrival. The block's port registers are then clocked with the chip's, and
@@ -185,7 +185,7 @@ its clock at the block's port registers (the mean arrival above), not at the clo
      - 0.0 to 4.0 ns (func), 0.0 to 16.0 ns (shift, both clocks)
 
 For example, at ss_100C_1v60 a ``smp_data`` bit sent at 13.0 ns after the chip's ``smp_clk``
-edge arrives 13.0 + 4.91 = 17.91 ns after the edge at the block's ``smp_clk`` pin, if the chip
+edge arrives 13.0 + 5.39 = 18.39 ns after the edge at the block's ``smp_clk`` pin, if the chip
 balanced as above.
 
 The timing models give the same checks counted from the clock pin. The read-back under a small
@@ -201,17 +201,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 3.310 to 10.916
-     - 3.304 to 33.816
-     - 7.072
+     - 4.063 to 12.024
+     - 2.895 to 33.277
+     - 7.948
    * - tt_025C_1v80
-     - 1.861 to 10.404
-     - 1.859 to 32.848
-     - 3.794
+     - 2.253 to 11.016
+     - 1.621 to 32.554
+     - 4.271
    * - ff_n40C_1v95
-     - 1.259 to 10.217
-     - 1.309 to 32.470
-     - 2.443
+     - 1.515 to 10.582
+     - 1.166 to 32.296
+     - 2.719
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -279,8 +279,8 @@ Scan
 Every flip-flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
 hand-off build each chain holds 2,549 flip-flops (20,392 in all). Where a chain passes from the
 sample clock's tree to the core clock's it holds a lockup latch (``sky130_fd_sc_hd__dlxtn_1``),
-so one tester clock shifts all chains. There are three, ``scan_lockup_3_75``,
-``scan_lockup_4_660`` and ``scan_lockup_5_487``.
+so one tester clock shifts all chains. There are four, ``scan_lockup_2_4``, ``scan_lockup_3_4``,
+``scan_lockup_4_523`` and ``scan_lockup_5_691``.
 
 During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
 tester clock. ``test_mode`` opens the slice clock gates and hands the resets to the pins;

@@ -112,11 +112,50 @@ typical-only view, so every slack here is an estimate.
      - 0 router
      - 6.43 mm2 die, 46.7% of the free core
 
+   * - eco-4a
+     - 55af060's routed layout, ECO of 7d50c53
+     - ECO with the sign-off's slew reading, GDS, sign-off electrical, slack, antenna, routing
+     - +0.396
+     - 0.00
+     - +0.044 (shift, ff)
+     - none
+     - 0 router
+     - 46.7% of the free core
+   * - eco-4, signoff-3
+     - 7d50c53 (build from a clean clone), 67722f3 (sign-off)
+     - full flow, GDS, whole sign-off run
+     - +0.245 (sign-off)
+     - 0.00
+     - +0.034 (shift, ff)
+     - none
+     - 0 router, DRC and LVS clean
+     - 90,168 synthesized cells, 1.19 mm2, 47.5% of the free core
+   * - eco-5, signoff-4
+     - 596e9c2
+     - full flow with the slice gates fixed, GDS, whole sign-off run
+     - +0.103 (sign-off)
+     - 0.00
+     - +0.033 (shift, ff)
+     - none
+     - 0 router, DRC and LVS clean; 5 slew pins at sign-off
+     - 111,280 placed cells, 1.19 mm2, 46.8% of the free core
+   * - eco-6
+     - 5978313
+     - ECO of eco-5's routed layout with the fixed slew check, GDS, sign-off electrical, slack,
+       antenna, routing, clocks, parasitics, corners
+     - +0.103
+     - 0.00
+     - +0.033
+     - none
+     - 0 router
+     - 46.8% of the free core
+
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
 ``route-1`` and ``route-2`` are in `routing.rst <routing.rst>`_, and the whole sign-off run on
 ``route-2`` in `signoff-1.rst <signoff-1.rst>`_; the ECO stage and the second whole run in
 `signoff-2.rst <signoff-2.rst>`_. The floorplan trials are in `floorplan.rst <floorplan.rst>`_, with the congestion maps
-``congestion_*.png``, and eco-2 to eco-3 in `closure.rst <closure.rst>`_. ``layout.png`` is the
-routed layout of eco-3 (``make layout-picture``): each slice's cells in a colour of its own, the
-top-level logic, the SRAMs, the pins and the met5 straps.
+``congestion_*.png``, and eco-2 to eco-5 in `closure.rst <closure.rst>`_; the whole runs signoff-3
+and signoff-4 in `signoff-3.rst <signoff-3.rst>`_, with ``signoff.csv`` written by signoff-4.
+``layout.png`` is the routed layout of eco-5 (``make layout-picture``): each slice's cells in a
+colour of its own, the top-level logic, the SRAMs, the pins and the met5 straps.

@@ -2,8 +2,9 @@ Closure on route-2's outline
 ============================
 
 These runs took the layout of signoff-2 (setup -0.145 ns, 21 antenna nets, one slew pin) to a
-routed design that meets setup and hold in both modes at every corner, with no antenna violation.
-One pin stays over the slew limit.
+routed design that meets setup and hold in both modes at every corner, with no antenna violation
+and, from eco-4 on, no pin over the slew limit at the sign-off's reading (eco-5 aside, whose
+misses the section on slew explains).
 
 Setup: the correlator's rounding
 --------------------------------
@@ -128,7 +129,24 @@ up to 1.1 ns.
      - f51ecdf and 7d50c53, full rebuild
      - 2 rounds, none listed
      - setup +0.244 ns, hold +0.034 ns (shift, ff), slew 0.855 of the limit
-     - electrical, equiv and clocks pass (signoff --only)
+     - electrical, equiv and clocks pass (signoff --only), then the whole run signoff-3
+   * - eco-5
+     - 596e9c2, slice gates fixed
+     - 3 rounds; the check missed nets with '/' in their names (below)
+     - setup +0.102 ns, hold +0.044 ns; the layout tool read 5 slew pins, the check none
+     - whole run signoff-4: electrical fails, 5 pins up to 1.814 ns
+   * - eco-6
+     - 5978313, eco-5's routed layout
+     - 3 rounds; in round 2 the check listed 49 pins up to 3.48 ns, on 21 nets held to a length
+     - setup +0.102 ns, hold +0.044 ns (shift, ff), slew 0.828 of the limit
+     - electrical, slack, antenna, routing, clocks, parasitics, corners pass (signoff --only)
+
+On eco-5 the check's reading missed five pins that the sign-off read at up to 1.814 ns. The flat
+design's names hold '/', which the divider of the flow's SPEF split, so over a thousand nets
+inside the slices were left without wires in the check (STA-1650 in its log). Commit 5978313
+reads the SPEF through a copy whose divider is '|', as the sign-off reads its own, and stops the
+stage if any net of the SPEF is not found; on eco-5's layout the check then listed the same five
+pins as the sign-off, at the same 1.814 ns.
 
 Antennas
 --------
@@ -148,6 +166,19 @@ example slice 1's timing registers behind ``clockgate$_4``, whose subtree takes 
 gate. A trial with ``-clone_clock_gates`` on the same placement reduced the slice spreads after the
 tree to 0.34, 0.29 and 0.23 ns, but the insertion grew from 4.6 to 5.7 ns, so it was not taken.
 The budgets and their derivation are in the specification's clocking section.
+
+The rebuild eco-4 (commits f51ecdf and 7d50c53) broke them: 7.41 ns of insertion at ss and
+2.70 ns at ff, and slice spreads of 0.56 and 0.60 ns. The tree builder's own report showed 6.39 to
+6.71 ns of latency before routing, against 4.53 to 4.83 ns on eco-3, and the clock path to slice 0
+showed why: the placer had put slice 0's gate at (422, 1137) um, below the upper SRAM row, and
+clk's tree reached it through seven buffers in 3.08 ns (four buffers and 1.81 ns on eco-3, with
+the gate at (1057, 1692) um). Connecting the inferred gates' test enable back to ``test_mode`` on
+the same placement gave the same tree to the picosecond, so the scan change acted only through
+the placement. Commit 596e9c2 fixes each slice gate in the north band above the centre of its
+column, where the specification's clocking section puts it. On that rebuild (eco-5) the tree's
+latency before routing is 4.95 to 5.23 ns, and the routed design reads 5.69 ns of insertion at ss
+(budget 5.5) and 2.06 ns at ff (2.2), slice spreads of 0.34 to 0.42 ns, SRAM clock pins within
+0.21 ns of their slice, and 0.24 ns of spread at the report port registers (budget 0.10).
 
 Tests
 -----
