@@ -779,6 +779,11 @@ a subtree of about 1.1 ns that the builder can't fully balance. Copies of those 
 (``-clone_clock_gates``) halved the spread of slice 0 after the tree, but added 1.1 ns of insertion,
 so they are not used.
 
+The report port registers sit together behind four inferred clock gates. Right after the tree is
+built, those gates take their clock from one net, the earliest gate's input, and a port register
+without a gate gets delay cells ahead of its clock pin, so that the port registers differ only by
+their gates' short local subtrees and keep to the 0.1 ns of spread.
+
 
 Timing budgets
 ==============

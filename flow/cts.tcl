@@ -29,6 +29,149 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     {*}$::env(CTS_TOOL_ARGS)
 
+# The report port registers sit within 150 um of each other behind four inferred clock gates, and
+# the tree reached each gate by a branch of its own, padded to the tree's latency by long detours:
+# routed, the branches came 0.24 ns apart at ss (eco-6), against the specification's 0.10 ns for
+# the port registers. The gates are moved onto the earliest gate's input net, so that only their
+# short local subtrees differ. Tried on eco-6's tree: the spread there fell from 0.073 to 0.040 ns
+# and no other group moved. Onto the latest gate's net, its other registers came 0.07 ns later,
+# and behind one new buffer the port registers came 0.27 ns later. A port register without a gate
+# gets delay cells ahead of its clock pin instead.
+proc clock_gate_of {inst} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set clock_in ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK A}} { set clock_in $iterm }
+        }
+        if {$clock_in eq "" || [$clock_in getNet] eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [[$clock_in getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match *dlclkp* $master]} { return $driver }
+        if {![string match *clkbuf* $master]} { return "" }
+        set inst $driver
+    }
+    return ""
+}
+
+proc remove_unloaded_clock_buffers {net} {
+    set removed 0
+    while {$net ne "NULL" && $net ne ""} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]] || $driver eq ""} break
+        if {![string match *clkbuf* [[$driver getMaster] getName]]} break
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[[$iterm getMTerm] getName] eq "A"} { set input [$iterm getNet] }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+proc join_port_clock_gates {patterns} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst ref_name] in $::env(SRAM_NAMES)} continue
+        dict set registers [string map {[ \\[ ] \\]} [get_full_name $inst]] $pin
+    }
+    set gates {}
+    set gated {}
+    set free {}
+    foreach pattern $patterns {
+        foreach name [port_registers $pattern $registers] {
+            set gate [clock_gate_of [$block findInst $name]]
+            if {$gate ne ""} {
+                dict set gates [$gate getName] $gate
+                dict set gated $name [dict get $registers $name]
+            } else {
+                dict set free $name [dict get $registers $name]
+            }
+        }
+    }
+    if {[dict size $gates] < 2} {
+        puts "cts: [dict size $gates] clock gates ahead of the ports $patterns, none moved"
+        return
+    }
+    estimate_parasitics -placement
+    set earliest ""
+    set earliest_time 1e9
+    dict for {name gate} $gates {
+        set pin [get_pins "[string map {\\[ [ \\] ]} $name]/CLK"]
+        set arrival [clock_pin_arrival $pin clk slow]
+        set time [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        puts [format "cts: clock gate %s of the ports %s at %.3f ns" $name $patterns $time]
+        if {$time < $earliest_time} { set earliest_time $time; set earliest $gate }
+    }
+    set target [[$earliest findITerm CLK] getNet]
+    set removed 0
+    dict for {name gate} $gates {
+        if {$gate eq $earliest} continue
+        set iterm [$gate findITerm CLK]
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $target
+        incr removed [remove_unloaded_clock_buffers $old]
+    }
+    puts [format "cts: %d clock gates of the ports %s moved onto %s, the input net of the earliest, %d unloaded buffers removed" \
+        [dict size $gates] $patterns [$target getName] $removed]
+    # Port registers without a gate (rpt_valid) hang on a leaf of their own: each gets delay cells
+    # ahead of its clock pin while they bring it nearer the gated registers' mean.
+    estimate_parasitics -placement
+    set times {}
+    dict for {name pin} $gated {
+        set arrival [clock_pin_arrival $pin clk slow]
+        lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {name pin} $free {
+        set arrival [clock_pin_arrival $pin clk slow]
+        set time [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+        set added 0
+        while {$added < 4} {
+            set iterm [[$block findInst $name] findITerm CLK]
+            set old [$iterm getNet]
+            set location [[$block findInst $name] getLocation]
+            set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+                -location [list [expr {[lindex $location 0] / double([$block getDefUnits])}] \
+                               [expr {[lindex $location 1] / double([$block getDefUnits]) + 5.0}]] \
+                -buffer_name port_clock_delay -net_name port_clock_delay]
+            estimate_parasitics -placement
+            set arrival [clock_pin_arrival $pin clk slow]
+            set delayed [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+            if {abs($delayed - $mean) >= abs($time - $mean)} {
+                set inst [$block findInst [get_full_name $buffer]]
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $old
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                estimate_parasitics -placement
+                break
+            }
+            set time $delayed
+            incr added
+        }
+        puts [format "cts: port register %s has %d delay cells ahead of its clock, %.3f ns against the gated mean %.3f ns" \
+            $name $added $time $mean]
+    }
+}
+
+set_propagated_clock [all_clocks]
+join_port_clock_gates {rpt_data* rpt_valid rpt_ready}
+
 # In shift mode one tester clock drives both ports, so the two trees must arrive together there.
 # The smp_clk tree is far smaller than the gated clk tree, so buffers ahead of its root delay it
 # to the mean arrival of clk.

@@ -180,6 +180,48 @@ latency before routing is 4.95 to 5.23 ns, and the routed design reads 5.69 ns o
 (budget 5.5) and 2.06 ns at ff (2.2), slice spreads of 0.34 to 0.42 ns, SRAM clock pins within
 0.21 ns of their slice, and 0.24 ns of spread at the report port registers (budget 0.10).
 
+Where eco-6's insertion goes. A script walked the clock path back from the latest register at ss,
+on the database after the tree (estimated wires) and on the ECO stage's (its SPEF), printing each
+cell of the path with its place and arrival. Two things show:
+
+- The tree balances every register to its deepest branch, and the deepest run from a slice gate
+  in the north band to the far end of its column through an inferred gate: slice 0's FFT registers
+  at the west edge, about (30, 750) um, 1,700 um from slice 0's gate and 3.3 ns after it; and
+  slice 2's estimator registers, which the placer put at x = 1,590 to 1,810 um, 900 um into slice
+  1's column. Shallower branches are padded to the same latency: the branches to the ingress and
+  report gates, which lie near the clock port, run west through six buffers at one spot near
+  (520, 1920) um and back east before they reach their gates.
+- Routing adds about 0.3 ns to the mean (5.12 ns after the tree, 5.40 routed) and up to 0.5 ns to
+  single branches, the padded ones most. The latest register of eco-6, in ``u_ingress``, sits
+  1.5 ns below its gate, whose registers the placer spread over 700 um.
+
+Two trials judged at the tree on eco-6's placement, by the tree builder's own latency report: leaf
+clusters of up to 32 sinks gave 5.32 to 5.70 ns over 22 levels, and of up to 10 sinks 6.51 to 6.76
+ns over 25 levels, against 4.95 to 5.23 ns over 21 levels with the builder's choice (about 16).
+Neither was taken. The insertion follows from how far each slice's registers lie from its gate,
+which is the placement's spread of the units over the columns that the die-area goal also meets;
+placement regions per unit remain the untried remedy, and the budget stays listed.
+
+The report port spread had a cause of its own. The report port registers lie within 150 um of each
+other behind four inferred gates, and the tree reached the four gates by four branches, two of
+them by the padded way west and back; routed, they came 0.24 ns apart. The clock step now moves
+the four gates onto the earliest gate's input net as soon as the tree is built, and gives the one
+port register without a gate (``rpt_valid``) delay cells ahead of its clock pin while each brings
+it nearer the gated registers' mean. On eco-6's tree the spread after the tree fell from 0.073 to
+0.040 ns with no other group moved. Two other ways were tried on the same tree and dropped: the
+gates moved onto the latest gate's net delayed that leaf's other registers by 0.07 ns, and one
+new buffer ahead of the four gates delayed the port registers by 0.27 ns. A weakness: the delay
+cell is of one type (``clkbuf_2``), so it can leave the ungated register up to about half its delay
+away; on the 10-sink trial's tree it left ``rpt_valid`` 0.10 ns early, one cell more being further
+off.
+
+On eco-7, the full rebuild from the tree with this step on eco-6's placement, ``make
+clock-budgets`` reads 0.042 ns of spread at the report port registers at ss (0.030 at ff), and
+5.68 ns of insertion at ss (2.09 at ff); slice spreads 0.34 to 0.44 ns, SRAM clock pins within
+0.18 ns of their slice. The ECO stage ended at setup +0.243 ns (ss, func) and hold +0.034 ns
+(ff, shift), against +0.102 and +0.044 on eco-6, with the worst slew at 0.94 of its limit at the
+sign-off's reading.
+
 Tests
 -----
 
