@@ -29,15 +29,30 @@ signoff_step() {
     step "$name" bash -c "signoff run $* && exit 0; exit 1"
 }
 
+# The layout flow needs none of the checks ahead of it, so it runs beside them from the start; its
+# step is counted where the layout checks need it. It keeps its own thread count (the Makefile's),
+# so its results are the same as in a run alone.
+flow_start=$SECONDS
+make final > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
 step model python3 model/check_model.py
 step cases_reproduce python3 scripts/check_cases.py
-signoff_step function_prd signoff/prd.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_function_prd
+signoff_step function_prd signoff/prd.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function_prd
 step same_cycle make same-cycle
 step x_check make x-check
 step long_run make long-run
 step synth_ihp make synth-ihp
 signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/ci_function_prd_ihp
-step flow make final
+if wait $flow_pid; then
+    passed=$((passed + 1))
+    echo "ci: flow passed ($((SECONDS - flow_start)) s from the start)"
+else
+    failed=$((failed + 1))
+    failures+=(flow)
+    echo "ci: flow FAILED ($((SECONDS - flow_start)) s from the start)"
+    tail -20 build/ci/flow.log
+fi
 signoff_step early_prd signoff/prd.toml --early build/prd/place/prd.def --out build/signoff/ci_early_prd
 step floorplan_check make check-floorplan
 step clock_budgets make clock-budgets
