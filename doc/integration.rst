@@ -8,9 +8,10 @@ uplink controller, which takes its reports. The ports and their rules are in the
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of commit 5978313 (run eco-6, ``make handoff``)
-unless a section names another run; every read-back passed on it. The hand-off builds of d3af7f5
-and 55af060 had the same outline, pins and grid.
+Every figure below comes from the hand-off build of run eco-7 (commit a8024a9, ``make handoff``)
+unless a section names another run; every read-back passed on it. The clean clone of the release
+commit 101d25b rebuilt the same layout, identical in its DEF and netlist. The hand-off builds of d3af7f5,
+55af060 and 5978313 had the same outline, pins and grid.
 
 
 Pins
@@ -77,10 +78,9 @@ drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
 with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). The whole sign-off run
-signoff-4 (run eco-5, the hand-off build's routed layout before its last ECO stage) read 1.10% on
-VPWR (19.9 mV) and 1.09% on VGND (19.6 mV) with 201 mW in all. The chip's own drop up to the strap
-ends adds to this and must be budgeted at the chip level. The IR drop was not run on the hand-off
-build itself.
+signoff-5 on the hand-off build's layout (eco-7, rebuilt from a clean clone of 101d25b) read
+1.10% on VPWR (19.9 mV) and 1.09% on VGND (19.6 mV) with 201 mW in all. The chip's own drop up to
+the strap ends adds to this and must be budgeted at the chip level.
 
 
 Clocks
@@ -119,32 +119,32 @@ registers, which is the reference of the port budgets.
      - Mean (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 5.07
-     - 5.56
-     - 5.28
+     - 5.04
+     - 5.55
+     - 5.27
    * - ss_100C_1v60
      - ``smp_clk``
-     - 5.28
-     - 5.43
+     - 5.29
+     - 5.42
      - 5.39
    * - tt_025C_1v80
      - ``clk``
-     - 2.77
-     - 3.08
-     - 2.93
+     - 2.75
+     - 3.10
+     - 2.92
    * - tt_025C_1v80
      - ``smp_clk``
      - 2.88
-     - 2.97
+     - 2.96
      - 2.95
    * - ff_n40C_1v95
      - ``clk``
-     - 1.83
-     - 2.02
+     - 1.81
+     - 2.04
      - 1.94
    * - ff_n40C_1v95
      - ``smp_clk``
-     - 1.90
+     - 1.91
      - 1.96
      - 1.95
 
@@ -201,17 +201,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 4.063 to 12.024
-     - 2.895 to 33.277
-     - 7.948
+     - 4.002 to 11.775
+     - 3.028 to 33.437
+     - 7.884
    * - tt_025C_1v80
-     - 2.253 to 11.016
-     - 1.621 to 32.554
-     - 4.271
+     - 2.242 to 10.799
+     - 1.689 to 32.623
+     - 4.242
    * - ff_n40C_1v95
-     - 1.515 to 10.582
-     - 1.166 to 32.296
-     - 2.719
+     - 1.528 to 10.459
+     - 1.206 to 32.338
+     - 2.730
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -340,10 +340,9 @@ The SRAM macros have a typical Liberty view only, which stands for them at every
 timing figure of a path through an SRAM is therefore an estimate, at the slow and fast corners
 most of all, and so are the models' arcs that depend on one. The sign-off took each SRAM arc
 10% either way, and the models carry the same derates as the sign-off: 5% on cells and nets
-and 10% on the SRAMs' arcs, early and late. Without them the slow model's ``clk`` period would
-read 9.34 ns. The SRAM power
-behind the IR drop figure is an estimate too (5 mW and 3 mW a macro, all active).
+and 10% on the SRAMs' arcs, early and late (without them, the slow model of eco-6 read a
+``clk`` period of 9.34 ns). The SRAM power behind the IR drop figure is an estimate too (5 mW and
+3 mW a macro, all active).
 
-The slow model gives ``clk`` a minimum period of 10.001 ns, because its session read the worst
-setup slack as -0.001 ns without the input drivers. The chip should treat ``clk`` at
-ss_100C_1v60 as having no margin.
+The slow model gives ``clk`` a minimum period of 9.757 ns, from the session's worst setup slack of
++0.243 ns with the input drivers left out.

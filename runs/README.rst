@@ -149,6 +149,26 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router
      - 46.8% of the free core
+   * - cts-32, cts-10
+     - a8024a9's flow with leaf clusters of up to 32 and of up to 10 sinks, on eco-6's placement
+     - clock tree only; latency 5.32 to 5.70 ns (32) and 6.51 to 6.76 ns (10), against 4.95 to
+       5.23 ns; not taken
+     - cts-10: +0.23 after the tree's repair; cts-32: not kept
+     - not kept
+     - cts-10: +0.15
+     - not routed
+     - not routed
+     - same placement as eco-6
+   * - eco-7, signoff-5
+     - a8024a9 (report port clock gates joined after the tree), on eco-6's placement; rebuilt
+       the same from a clean clone of 101d25b for the whole run
+     - tree, routing, ECO, GDS, hand-off views; whole sign-off run (SIGNOFF OPEN, die area only)
+     - +0.243 (sign-off)
+     - 0.00
+     - +0.019 (shift, ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean
+     - 90,168 synthesized cells, 110,534 placed, 1.18 mm2, 46.8% of the free core
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -156,6 +176,7 @@ of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture``
 ``route-2`` in `signoff-1.rst <signoff-1.rst>`_; the ECO stage and the second whole run in
 `signoff-2.rst <signoff-2.rst>`_. The floorplan trials are in `floorplan.rst <floorplan.rst>`_, with the congestion maps
 ``congestion_*.png``, and eco-2 to eco-5 in `closure.rst <closure.rst>`_; the whole runs signoff-3
-and signoff-4 in `signoff-3.rst <signoff-3.rst>`_, with ``signoff.csv`` written by signoff-4.
-``layout.png`` is the routed layout of eco-5 (``make layout-picture``): each slice's cells in a
+and signoff-4 in `signoff-3.rst <signoff-3.rst>`_, and the release build's run signoff-5 in
+`signoff-5.rst <signoff-5.rst>`_, with ``signoff.csv`` written by signoff-5.
+``layout.png`` is the routed layout of eco-7 (``make layout-picture``): each slice's cells in a
 colour of its own, the top-level logic, the SRAMs, the pins and the met5 straps.
