@@ -76,6 +76,13 @@ Excerpt of the sign-off's output (``make signoff``, clean clone of 101d25b)::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN prd (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
+Hand-off views
+--------------
+
+``make handoff`` on the same clean clone, after ``make signoff``, built every view and passed all
+five read-backs (abstract, GDS, and the SPEF of each corner); its ``readback.txt`` equals that of
+eco-7's hand-off build line for line, so the integration notes' figures hold for the release.
+
 Release bars
 ------------
 
