@@ -30,7 +30,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 set_keep_hierarchy $::env(SYNTH_KEEP_MODULES)
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+set gate_cell sg13g2_slgcp_1
+set_clock_gating -cells $gate_cell -min_bits 4
 
 read_rtl -top $top {*}$::env(IHP_DESIGN_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(IHP_SDC)
@@ -77,6 +78,64 @@ report_design_area >> $report
 
 append_section $report timing {}
 report_worst_slack -max -as_given >> $report
+
+# worst setup slack by path group
+# group_path is accepted but sorts no report, so each group is one report_checks between its
+# starts and ends. Removal, like hold, is not timed, so the reset groups hold the recovery checks
+# and the paths from the reset ports.
+proc group_line {report name args} {
+    set scratch $report.group
+    report_checks -as_given -format end -path_count 1 {*}$args > $scratch
+    set channel [open $scratch]
+    set text [read $channel]
+    close $channel
+    file delete $scratch
+    if {[regexp -line {^Endpoint (.+), slack (\S+), from (.+)$} $text -> end slack start]} {
+        return "group $name: slack $slack from $start to $end"
+    }
+    return "group $name: no path"
+}
+
+foreach pin [all_registers -async_pins] {
+    set async_pin([get_full_name $pin]) 1
+}
+set clock_names {}
+set all_data_pins {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lappend clock_names $name
+    set clock_pins($name) [all_registers -clock $name -clock_pins]
+    set data_pins($name) {}
+    foreach pin [all_registers -clock $name -data_pins] {
+        if {![info exists async_pin([get_full_name $pin])]} {
+            lappend data_pins($name) $pin
+        }
+    }
+    lappend all_data_pins {*}$data_pins($name)
+}
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $gate_cell" *] \
+    -filter "name == GATE"]
+
+set group_lines {}
+foreach launch $clock_names {
+    foreach capture $clock_names {
+        lappend group_lines [group_line $report "$launch to $capture" \
+            -from $clock_pins($launch) -to $data_pins($capture)]
+    }
+}
+lappend group_lines [group_line $report "inputs to registers" -from [all_inputs -no_clocks] -to $all_data_pins]
+lappend group_lines [group_line $report "registers to outputs" -from [all_registers -clock_pins] -to [all_outputs]]
+lappend group_lines [group_line $report "clock gate enables" -to $gate_enables]
+lappend group_lines [group_line $report "reset recovery" -to [all_registers -async_pins]]
+foreach port {rst_n smp_rst_n} {
+    lappend group_lines [group_line $report "from $port" -from [get_ports $port]]
+}
+set channel [open $report a]
+foreach line $group_lines {
+    puts $channel $line
+}
+close $channel
+
 report_checks -as_given -path_count 10 -format end >> $report
 report_checks -as_given -path_count 1 >> $report
 
