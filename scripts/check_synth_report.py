@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Checks a synthesis report for every section, and it and its netlist for unmapped instances."""
+"""Checks a synthesis report for every section and path group, and it and its netlist for unmapped
+instances."""
 
 import argparse
+import math
 import re
 import sys
 
 SECTIONS = ["libraries", "clocks", "summary", "cells by type", "area", "timing", "unmapped"]
 NUMBER = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
 IDENTIFIER = r"(\\\S+|[A-Za-z_][\w$]*)"
+GROUPS = ["inputs to registers", "registers to outputs", "clock gate enables", "reset recovery",
+          "from rst_n", "from smp_rst_n"]
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify"}
 
@@ -32,6 +36,29 @@ def find_number(lines, pattern):
         if match:
             return float(match.group(1))
     return None
+
+
+def read_groups(lines):
+    """Worst slack, start and end of each path group (None where it has no path), and the group
+    lines that are unreadable or repeated."""
+    groups = {}
+    problems = []
+    for line in lines:
+        line = line.strip()
+        if not line.startswith("group "):
+            continue
+        timed = re.match(r"^group (.+?): slack " + NUMBER + r" from (\S+) to (\S+)$", line)
+        empty = re.match(r"^group (.+?): no path$", line)
+        match = timed or empty
+        if not match:
+            problems.append(f"unreadable group line: {line}")
+        elif match.group(1) in groups:
+            problems.append(f"group '{match.group(1)}' appears twice")
+        elif timed:
+            groups[timed.group(1)] = (float(timed.group(2)), timed.group(3), timed.group(4))
+        else:
+            groups[empty.group(1)] = None
+    return groups, problems
 
 
 def liberty_cells(paths):
@@ -83,6 +110,7 @@ def main():
                  if re.match(r"^\s*\d+\s+" + NUMBER + r"\s+\S+$", line) and not line.strip().endswith(" cells")]
     path_end = any(re.search(r"slack \((met|violated)\)", line) for line in sections.get("timing", []))
     clocks = [line for line in sections.get("clocks", []) if re.match(r"^\S+ period " + NUMBER + "$", line)]
+    groups, group_problems = read_groups(sections.get("timing", []))
 
     if cells is None or cells <= 0:
         errors.append("no cell count in the summary")
@@ -101,6 +129,22 @@ def main():
     elif unmapped > 0:
         errors.append(f"{int(unmapped)} unmapped instances in the report: "
                       + "; ".join(sections["unmapped"][1:]))
+
+    # path groups: each pair of clocks, then the ports, gates and resets
+    clock_names = [line.split()[0] for line in clocks]
+    expected = [f"{launch} to {capture}" for launch in clock_names for capture in clock_names] + GROUPS
+    errors.extend(group_problems)
+    for name in expected:
+        if name not in groups:
+            errors.append(f"group '{name}' is missing")
+    for name, entry in groups.items():
+        if entry is None:
+            errors.append(f"group '{name}' has no timed path")
+    # The groups are meant to cover every endpoint, so a worst slack outside them shows a group
+    # that the report lacks.
+    group_slacks = [entry[0] for entry in groups.values() if entry]
+    if group_slacks and slack is not None and not math.isclose(min(group_slacks), slack, abs_tol=5e-5):
+        errors.append(f"worst slack {slack} ns is in no group, whose worst is {min(group_slacks)} ns")
 
     # Unmapped instances are counted again from the netlist, against the Liberty files that the
     # report names, so that a report that undercounts still fails.
@@ -124,6 +168,11 @@ def main():
     print(f"synth report: {int(cells or 0)} cells of {len(cell_rows)} types, area {area}, "
           f"worst slack {slack} ns ({timed}), unmapped {len(strangers)} in the netlist "
           f"and {'?' if unmapped is None else int(unmapped)} in the report")
+    for name, entry in groups.items():
+        if entry:
+            print(f"synth report: group {name}: worst slack {entry[0]} ns, from {entry[1]} to {entry[2]}")
+        else:
+            print(f"synth report: group {name}: no path")
     if errors:
         for error in errors:
             print(f"synth report: FAIL: {error}")

@@ -44,7 +44,7 @@ power figures rest on the SRAMs' typical-only view and are estimates.
 | Antennas | no violation | none in the sign-off's reading | met |
 | Slew | Liberty's and 1.0 ns | no pin over the limit in the sign-off's reading (worst at 0.94 of its limit in the flow's reading with the sign-off's timer) | met |
 | Clock tree budgets | specification's clocking section | insertion 5.68 ns at ss (budget 5.5); report port spread 0.042 ns (0.10), slice spreads 0.34 to 0.44 ns (0.50), SRAM pins within 0.18 ns (0.30), 2.09 ns at ff (2.2) | insertion open (listed), rest met |
-| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 105,602 cells, 3.79 mm2, no unmapped instance; worst slack -1.67 ns at the slow corner, from `smp_rst_n` into its synchronizer | met (no unmapped instance); the slack is reported, not a target |
+| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 105,602 cells, 3.79 mm2, no unmapped instance; worst slack -1.67 ns at the slow corner (ideal clocks, no repair) on a clk register-to-register path in the FFT twiddle multiplier. By group: clk to clk -1.67, clock gate enables -0.30 (17 gates of the estimator on one gate of fanout 17), inputs +1.39, outputs +2.31, reset recovery +3.09, crossings +6.77 and +6.95, smp_clk +26.0 | met (no unmapped instance); the slacks are reported, not targets, and say that the reference's logic does not meet 8.0 ns before layout repair |
 | Both memory mappings | every report in the same cycle | all 12 runs pass on both mappings | met |
 
 ## Status
