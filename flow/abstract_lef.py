@@ -5,8 +5,10 @@ import re
 import sys
 from collections import defaultdict
 
-# Layers below met5 are closed over the whole block but for a window round each pin. met5 is
-# closed only under the straps, so the chip can route on it between them.
+# Layers below met5 are closed over the whole block but for each pin's own shape, which the chip
+# reaches from outside the north edge. A window of 0.46 um round the pins took in wires of other
+# nets, some 0.18 um from a pin, that a chip route landing there could short. met5 is closed only
+# under the straps, so the chip can route on it between them.
 CLOSED_LAYERS = ("li1", "met1", "met2", "met3", "met4")
 STRAP_LAYER = "met5"
 
@@ -159,7 +161,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", default=[], help="cell and macro LEFs, for antenna areas")
-    parser.add_argument("--clearance", type=float, default=0.46,
+    parser.add_argument("--clearance", type=float, default=0.0,
                         help="free room round each signal pin on its own layer, in um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -108,8 +108,31 @@ $(READBACK_DIR)/spef_%.txt: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$
 	grep -h "^readback:" $(@D)/spef_$*.log > $@.new
 	tail -1 $@.new | grep -qx "readback: spef $* passed" && mv $@.new $@
 
-READBACKS = $(READBACK_DIR)/abstract.txt $(READBACK_DIR)/gds.txt \
-            $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/spef_$(corner).txt)
+# The supply netlist against the plain one and the LEFs, then simulated with the kit's power-pin
+# models of the cells and SRAMs
+CELL_MODELS = $(SKY130_REF)/sky130_fd_sc_hd/verilog/primitives.v $(SKY130_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODELS = $(foreach name,$(SRAM_NAMES),$(SKY130_REF)/sky130_sram_macros/verilog/$(name).v)
+
+$(READBACK_DIR)/supply.txt: $(HANDOFF_NETLISTS) $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(SRAM_LEFS) \
+        scripts/readback_supply.sh scripts/readback_supply.py
+	@mkdir -p $(@D)
+	LEFS="$(CELL_LEF) $(SRAM_LEFS)" CELL_MODELS="$(CELL_MODELS)" SRAM_MODELS="$(SRAM_MODELS)" \
+	    bash scripts/readback_supply.sh $(HANDOFF_DIR)/$(DESIGN_TOP).pg.v $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+	    $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(@D)/supply > $(@D)/supply.log 2>&1 || { tail -5 $(@D)/supply.log; exit 1; }
+	grep -h "^readback:" $(@D)/supply.log > $@.new
+	tail -1 $@.new | grep -qx "readback: supply passed" && mv $@.new $@
+
+# GDS metal against the LEF's obstructions, pins and straps, each layer in full
+$(READBACK_DIR)/obstruction.txt: $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+        scripts/readback_obstruction.py
+	@mkdir -p $(@D)
+	$(HANDOFF_PYTHON) scripts/readback_obstruction.py --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds \
+	    --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(@D)/obstruction.log 2>&1 || { tail -8 $(@D)/obstruction.log; exit 1; }
+	grep -h "^readback:" $(@D)/obstruction.log > $@.new
+	tail -1 $@.new | grep -qx "readback: obstruction passed" && mv $@.new $@
+
+READBACKS = $(READBACK_DIR)/abstract.txt $(READBACK_DIR)/gds.txt $(READBACK_DIR)/obstruction.txt \
+            $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/spef_$(corner).txt) $(READBACK_DIR)/supply.txt
 
 $(HANDOFF_DIR)/readback.txt: $(HANDOFF_VIEWS) $(READBACKS)
 	{ echo "Read-back of the hand-off views of $(DESIGN_TOP)"; echo; \
