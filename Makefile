@@ -57,10 +57,10 @@ views: $(SRAM_LEFS) $(SRAM_LIBS)
 FLOORPLAN_DIR    = $(BUILD)/floorplan
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
                    $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
-FLOORPLAN_KEY    = $(SLOW_LIB) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) \
-                   $(NORTH_BAND) $(NORTH_BAND_DENSITY) $(MACRO_HALO) $(MIN_CHANNEL) $(EDGE_CHANNEL) $(STACK_CHANNEL) \
+FLOORPLAN_KEY    = $(SLOW_LIB) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(OUTLINE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) \
+                   $(NORTH_BAND) $(NORTH_BAND_DENSITY) $(MACRO_HALO) $(MIN_CHANNEL) $(EDGE_CHANNEL) $(TONE_STACK_SHARE) $(STACK_CHANNEL) \
                    $(ACC_CHANNEL) $(CHANNEL_BLOCKAGE_WIDTH) $(SRAM_ARRANGEMENT) $(SOUTH_CHANNEL) $(SRAM_ORIENTATIONS) \
-                   $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER) $(PIN_MARGIN) $(RAIL_WIDTH) $(MET4_STRAP_WIDTH) \
+                   $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER) $(PIN_MARGIN) $(CENTRE_PIN) $(RAIL_WIDTH) $(MET4_STRAP_WIDTH) \
                    $(MET4_STRAP_PITCH) $(MET5_STRAP_WIDTH) $(MET5_STRAPS_PER_RAIL) $(SRAM_NAMES) $(THREADS)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SRAM_LEFS) $(SRAM_LIBS) FORCE
@@ -77,8 +77,8 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 # placement: global placement, scan stitching, placement again, repair, detailed placement
 PLACE_DIR    = $(BUILD)/place
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) tools/tools.mk \
-               flow/place.tcl flow/scan.tcl
-PLACE_KEY    = $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
+               flow/place.tcl flow/scan.tcl flow/regions.tcl
+PLACE_KEY    = $(REGION_PLAN) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
                $(PLACE_SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_BUFFER_CELL) $(SCAN_TREE_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(RC_SETTINGS) $(THREADS)
 
@@ -137,9 +137,10 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 # routed wires with a margin, then incremental routes and fill
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl
+             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
+             flow/antenna_check.tcl
 ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
@@ -184,6 +185,8 @@ trial-route: $(CTS_DIR)/$(DESIGN_TOP).odb
 	    || { tail -20 $(TRIAL_DIR)/trial.log; exit 1; }
 	python3 flow/congestion_map.py --report $(TRIAL_DIR)/congestion.rpt --def $(TRIAL_DIR)/$(DESIGN_TOP).def \
 	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --out $(TRIAL_DIR)/congestion.png
+	python3 flow/congestion_map.py --report $(TRIAL_DIR)/congestion_repaired.rpt --def $(TRIAL_DIR)/$(DESIGN_TOP)_repaired.def \
+	    $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --out $(TRIAL_DIR)/congestion_repaired.png
 	@grep -h "^trial:\|GRT-9012" $(TRIAL_DIR)/trial.log
 
 # floorplan and scan targets on the placed design

@@ -314,6 +314,77 @@ for {set try 1} {$try <= 2} {incr try} {
     check_antennas -report_file $::env(RESULT_DIR)/antenna.rpt
 }
 
+# Antennas as the sign-off reads them: a pin that still breaks a rule gets a buffer of its own
+# beside it, so that only a short wire reaches it.
+proc signoff_antenna_pins {} {
+    set ::env(CHECK_DEF) $::env(RESULT_DIR)/antenna_check.def
+    set ::env(CHECK_LEFS) [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(SRAM_LEFS)]
+    set ::env(CHECK_OUT) $::env(RESULT_DIR)/antenna_check.txt
+    set log $::env(RESULT_DIR)/antenna_check.log
+    file delete -force $::env(CHECK_OUT) $log
+    write_def $::env(CHECK_DEF)
+    set status [catch {exec $::env(OPENROAD) -no_init -no_splash -threads $::env(THREADS) -exit \
+        $::env(FLOW_DIR)/antenna_check.tcl >& $log} message]
+    file delete $::env(CHECK_DEF)
+    set text [expr {[file exists $log] ? [read [open $log]] : ""}]
+    if {$status || ![regexp -line {^antenna check: .*$} $text summary] || ![file exists $::env(CHECK_OUT)]} {
+        error "eco: the sign-off antenna check did not finish: $message (see $log)"
+    }
+    puts "eco: $summary"
+    set pins {}
+    foreach line [split [read [open $::env(CHECK_OUT)]] \n] {
+        if {[string trim $line] ne ""} { lappend pins [string trim $line] }
+    }
+    return $pins
+}
+
+proc buffer_antenna_pins {pins} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net at $pin" }
+        lassign [$iterm getAvgXY] ok x y
+        set box [$inst getBBox]
+        set x [expr {$x / $dbu}]
+        set y [expr {$y / $dbu}]
+        # just outside the SRAM's keep-out, on the side of the pin
+        if {[[$inst getMaster] isBlock]} {
+            set gaps [list [expr {$x - [$box xMin] / $dbu}] [expr {[$box xMax] / $dbu - $x}] \
+                           [expr {$y - [$box yMin] / $dbu}] [expr {[$box yMax] / $dbu - $y}]]
+            set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+            set step [expr {$::env(MACRO_HALO) + 2.0}]
+            switch $side {
+                0 { set x [expr {[$box xMin] / $dbu - $step}] }
+                1 { set x [expr {[$box xMax] / $dbu + $step}] }
+                2 { set y [expr {[$box yMin] / $dbu - $step}] }
+                3 { set y [expr {[$box yMax] / $dbu + $step}] }
+            }
+        }
+        set net_name [[$iterm getNet] getName]
+        if {[catch {insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(ECO_ANTENNA_BUFFER) \
+                -location [list $x $y] -buffer_name eco_antenna -net_name eco_antenna} message]} {
+            error "eco: no buffer ahead of $pin: $message"
+        }
+        puts [format "eco: %s breaks an antenna rule at sign-off; net %s, buffer placed at (%.1f, %.1f) um" \
+            $pin $net_name $x $y]
+    }
+}
+
+for {set try 1} {$try <= 2} {incr try} {
+    set flagged [signoff_antenna_pins]
+    if {![llength $flagged]} break
+    begin_edits
+    buffer_antenna_pins $flagged
+    finish_edits
+}
+if {[llength $flagged] && [llength [signoff_antenna_pins]]} {
+    error "eco: pins still break an antenna rule at sign-off's reading"
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $width * $height}]
 }
-set core_area [expr {$cell_area / $::env(CORE_UTILIZATION) + $macro_area + $keepout_area}]
+set core_area [expr {$cell_area / $::env(OUTLINE_UTILIZATION) + $macro_area + $keepout_area}]
 set core_width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
 set core_height [expr {$core_width / $::env(ASPECT_RATIO)}]
 puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, keep-outs %.0f um2, core %.0f um2" \
@@ -83,12 +83,27 @@ if {[llength $pins] != $ports} { error "pin order names [llength $pins] pins, th
 set layer [[$block getTech] findLayer $::env(PIN_LAYER)]
 set track_pitch [expr {double([$layer getPitchX]) / $dbu}]
 set track_offset [expr {double([$layer getOffsetX]) / $dbu}]
+# With CENTRE_PIN set, that pin stands at the middle of the edge and the pins on each side of it
+# keep their order, evenly spaced; else all pins are evenly spaced.
 set first_x $::env(PIN_MARGIN)
-set step [expr {($die_x1 - 2 * $first_x) / ([llength $pins] - 1)}]
+set last_x [expr {$die_x1 - $first_x}]
+set centre_index [expr {[llength $pins] - 1}]
+set centre_x $last_x
+if {$::env(CENTRE_PIN) ne ""} {
+    set centre_index [lsearch -exact $pins $::env(CENTRE_PIN)]
+    if {$centre_index < 1 || $centre_index >= [llength $pins] - 1} { error "no pin $::env(CENTRE_PIN) inside the pin order" }
+    set centre_x [expr {$die_x1 / 2}]
+}
+set west_step [expr {($centre_x - $first_x) / $centre_index}]
+set east_step [expr {$centre_index < [llength $pins] - 1 ? ($last_x - $centre_x) / ([llength $pins] - 1 - $centre_index) : 0}]
 set index 0
 foreach pin $pins {
     if {[$block findBTerm $pin] eq "NULL"} { error "pin order names $pin, which is no port" }
-    set x [expr {$first_x + $index * $step}]
+    if {$index <= $centre_index} {
+        set x [expr {$first_x + $index * $west_step}]
+    } else {
+        set x [expr {$centre_x + ($index - $centre_index) * $east_step}]
+    }
     set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $pin -layer $::env(PIN_LAYER) -location [list $x $die_y1] \
         -pin_size {0.28 2.0} -force_to_die_boundary -placed_status

@@ -1,6 +1,7 @@
 # Layout picture of prd by unit, from a placed or routed DEF
 #
 # klayout -zz -r flow/layout_picture.py -rd def_file=DEF -rd lefs="..." -rd out=PNG [-rd width=PIXELS]
+#     [-rd by=unit]
 
 import re
 import sys
@@ -13,6 +14,20 @@ GROUPS = [
     ("slice0", "#0072b2", "slice 0"),
     ("slice1", "#e69f00", "slice 1"),
     ("slice2", "#009e73", "slice 2"),
+    ("top", "#cc3311", "top level (u_ingress, u_report, resets)"),
+]
+# colours by unit of a slice, the same in every slice
+UNIT_GROUPS = [
+    ("flow", "#a0a0a0", "added by the flow (clock trees, repair, hold)"),
+    ("u_timing", "#882255", "slice timing"),
+    ("u_fft", "#0072b2", "FFT engine"),
+    ("u_tone", "#56b4e9", "tone sums"),
+    ("u_hop", "#cc79a7", "hop scheduler"),
+    ("u_corr", "#e69f00", "correlator"),
+    ("u_acc", "#f0e442", "accumulator update"),
+    ("u_est", "#009e73", "estimator"),
+    ("u_rpt_fifo", "#6a3d9a", "report FIFO"),
+    ("glue", "#505050", "slice glue"),
     ("top", "#cc3311", "top level (u_ingress, u_report, resets)"),
 ]
 MACRO_TINTS = {"slice0": "#b3d4e8", "slice1": "#f7deb0", "slice2": "#b3e2d5", "top": "#f0c2b8"}
@@ -140,12 +155,26 @@ def parse_straps(lines):
 
 def group_of(name):
     plain = name.replace("\\", "")
+    if BY_UNIT:
+        unit = re.match(r"g_slice\[\d\]\.u_slice/(u_[a-z_]+)/", plain)
+        if unit:
+            return unit.group(1)
+        if re.match(r"g_slice\[\d\]\.", plain):
+            return "glue"
+        if plain.startswith("u_") or re.fullmatch(r"_\d+_", plain):
+            return "top"
+        return "flow"
     slice_match = re.match(r"g_slice\[(\d)\]", plain) or re.search(r"g_slice_(\d)_", plain)
     if slice_match:
         return "slice" + slice_match.group(1)
     if plain.startswith("u_") or re.fullmatch(r"_\d+_", plain):
         return "top"
     return "flow"
+
+
+def macro_group(name):
+    slice_match = re.match(r"g_slice\[(\d)\]", name.replace("\\", ""))
+    return "slice" + slice_match.group(1) if slice_match else "top"
 
 
 def macro_label(name):
@@ -179,6 +208,11 @@ def add_text(shapes, text, x, y):
     shapes.insert(label)
 
 
+BY_UNIT = globals().get("by", "slice") == "unit"
+if BY_UNIT:
+    GROUPS = UNIT_GROUPS
+
+
 def main():
     pixels = int(globals().get("width", 800))
     sizes, classes = read_lef(lefs.split())
@@ -205,11 +239,12 @@ def main():
         if kind in ("SPACER", "WELLTAP") or re.search(r"__(fill|tap|decap)", cell):
             continue
         box = placed_box(x, y, orient, sizes[cell])
-        group = group_of(name)
         if kind in ("BLOCK", "RING"):
+            group = macro_group(name)
             macros.append((name, group, box))
             top.shapes(indexes["macro_" + group]).insert(box)
             continue
+        group = group_of(name)
         counts[group] += 1
         top.shapes(indexes[group]).insert(box)
     if unknown:

@@ -77,11 +77,15 @@ proc place_srams_tone_north {} {
     lassign [master_size u_tone_mem] long short
     lassign [master_size u_sym_buf] small_width small_height
 
-    # Upper row: five equal channels between the macros, and a narrow one at each core edge. The
-    # crossing nets and the macros' buses use only the inner channels, and the edge channels stayed
-    # empty in the trial global routes.
+    # Upper row: five channels between the macros, and a narrow one at each core edge. The crossing
+    # nets and the macros' buses use only the inner channels, and the edge channels stayed empty in
+    # the trial global routes. The channel between a tone store and its stack takes the tone store's port 0, the stack's
+    # address edges and the stack channel's buses; the channel between columns only the next tone
+    # store's port 1. TONE_STACK_SHARE of the width for inner channels goes to the former.
     set edge $::env(EDGE_CHANNEL)
-    set upper_gap [expr {($core_width - 3 * ($short + $small_width) - 2 * $edge) / 5.0}]
+    set inner_width [expr {$core_width - 3 * ($short + $small_width) - 2 * $edge}]
+    set tone_stack_gap [expr {$inner_width * $::env(TONE_STACK_SHARE) / 3.0}]
+    set column_gap [expr {$inner_width * (1.0 - $::env(TONE_STACK_SHARE)) / 2.0}]
     set upper_top [sram_top [expr {$core_y1 - $::env(NORTH_BAND)}]]
     set stack_top [sram_top [expr {$upper_top - $small_height - $::env(STACK_CHANNEL)}]]
 
@@ -91,8 +95,8 @@ proc place_srams_tone_north {} {
     set lower_top [sram_top [expr {$core_y0 + $long + $::env(SRAM_TOP_PITCH)}]]
 
     for {set slice 0} {$slice < 3} {incr slice} {
-        set column_x [expr {$core_x0 + $edge + $slice * ($short + $small_width + 2 * $upper_gap)}]
-        set stack_x [expr {$column_x + $short + $upper_gap}]
+        set column_x [expr {$core_x0 + $edge + $slice * ($short + $small_width + $tone_stack_gap + $column_gap)}]
+        set stack_x [expr {$column_x + $short + $tone_stack_gap}]
         place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$upper_top - $long}] [sram_orientation u_tone_mem]
         place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$upper_top - $small_height}] [sram_orientation u_sym_buf]
         place_sram [sram_instance $slice u_acc_mem2] $stack_x [expr {$stack_top - $small_height}] [sram_orientation u_acc_mem2]

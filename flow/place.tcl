@@ -83,23 +83,48 @@ proc fix_slice_gates {} {
 }
 fix_slice_gates
 
+# Units keep to their regions through both global placements.
+source $::env(FLOW_DIR)/regions.tcl
+if {[llength $::env(REGION_PLAN)]} {
+    set densest [create_unit_regions]
+    puts [format "place: densest zone %.1f%%" [expr {100 * $densest}]]
+}
+
 # first global placement, to find where the flops lie
 set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 puts "place: first global placement took [expr {[clock seconds] - $start}] s"
+
+if {[llength $::env(ANCHORED_UNITS)]} {
+    create_anchored_regions $::env(ANCHORED_UNITS) $::env(ANCHORED_DENSITY)
+}
 
 # scan chains
 scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_BUFFER_CELL)
 scan_buffer_tree scan_en $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 scan_buffer_tree test_mode $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 global_connect
+set regions_on [expr {[llength $::env(REGION_PLAN)] || [llength $::env(ANCHORED_UNITS)]}]
+if {$regions_on} { adopt_new_cells }
 
 # placement again with the chains, then the scan enable tree and slew and load repair
 # This pass looks at timing and at the global routes, so that the logic leaves room for the
 # SRAM buses in the channels.
 set start [clock seconds]
-global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -incremental
+# Regions are closed to cells of no region, so the buffers that timing-driven placement would add
+# have no room; with regions it only weights the nets and leaves the netlist alone.
+if {$regions_on} {
+    global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -incremental \
+        -keep_resize_below_overflow 0
+} else {
+    global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven -incremental
+}
 puts "place: second global placement took [expr {[clock seconds] - $start}] s"
+
+if {$regions_on} {
+    if {$::env(SLICE_GATE_PLACE) eq "sinks"} { place_slice_gates_at_sinks }
+    remove_unit_regions
+}
 
 # The north band's partial blockage only guides global placement. Tap cells lie under it, which
 # the legality check counts as a fault, so it goes before repair and detailed placement.
@@ -120,14 +145,46 @@ puts "place: scan_en drives [expr {[llength [$scan_enable getITerms]] - 1}] pins
 set start [clock seconds]
 detailed_placement
 puts "place: detailed placement took [expr {[clock seconds] - $start}] s"
+for {set slice 0} {$slice < 3} {incr slice} {
+    [$block findInst "g_slice\\\[$slice\\\].u_slice_cg.u_cell"] setPlacementStatus FIRM
+}
 
 # setup repair on the placed wires: resizing and buffering only, before the clock tree
 set start [clock seconds]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
-check_placement -verbose
 puts "place: setup repair took [expr {[clock seconds] - $start}] s"
+
+# Each inferred clock gate goes to the centroid of the registers that it drives. Left where the
+# placer put it, slice 1's gate of the occasion registers sat 400 um from them, and its two levels of
+# buffers made the latest branch of the routed tree (5.71 ns at ss, run v2 in the floorplan record).
+if {$::env(GATES_AT_SINKS)} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach sink [[$iterm getNet] getITerms] {
+                if {[$sink getInst] eq $inst} continue
+                lassign [[$sink getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {!$count} continue
+        $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+        incr moved
+    }
+    detailed_placement
+    puts "place: $moved clock gates moved to the centroid of their registers"
+}
+check_placement -verbose
 
 # utilization of the whole core, each slice column and the north band: cell area over the area
 # outside the SRAMs and their keep-outs

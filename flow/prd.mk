@@ -54,17 +54,22 @@ SYNTH_KEEP_MODULES = prd_ingress prd_report prd_slice slice_timing fft64 tone_su
 SYNTH_CLOCK_GATE  = sky130_fd_sc_hd__sdlclkp_4
 
 # floorplan
+# The specification's starting utilization, which the floorplan check holds the placed core to, and
+# the one that the outline is built from. At 51% and above no arrangement routed with timing on the
+# global routes (runs/floorplan.rst), so the outline is built at 50%.
 CORE_UTILIZATION  = 0.56
+OUTLINE_UTILIZATION = 0.50
 ASPECT_RATIO      = 1.6
 CORE_MARGIN       = 10.0
-NORTH_BAND        = 150.0
+NORTH_BAND        = 120.0
 NORTH_BAND_DENSITY = 0
 MACRO_HALO        = 10.0
-MIN_CHANNEL       = 70.0
-EDGE_CHANNEL      = 70.0
+MIN_CHANNEL       = 25.0
+EDGE_CHANNEL      = 20.0
+TONE_STACK_SHARE  = 0.72
 STACK_CHANNEL     = 60.0
-ACC_CHANNEL       = 100.0
-CHANNEL_BLOCKAGE_WIDTH = 80.0
+ACC_CHANNEL       = 150.0
+CHANNEL_BLOCKAGE_WIDTH = 100.0
 SRAM_ARRANGEMENT  = tone_north
 SOUTH_CHANNEL     = 40.0
 SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
@@ -73,6 +78,7 @@ SRAM_TOP_OFFSET   = 0.8
 PIN_ORDER         = flow/pin_order.txt
 PIN_LAYER         = met2
 PIN_MARGIN        = 40.0
+CENTRE_PIN        =
 TAP_DISTANCE      = 14
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
@@ -92,7 +98,19 @@ SCAN_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
 SCAN_TREE_CELL    = sky130_fd_sc_hd__buf_8
 
 # placement
+# Units of each slice by zone, west to east: the band under the pins, the band between the SRAM
+# rows, the channels of the lower row
+REGION_PLAN       =
+# Compact regions, around where the first global placement put them, for the units that it spreads
+ANCHORED_UNITS    =
+ANCHORED_DENSITY  = 0.60
+# units anchored at a top-level unit rather than where the placer put them
+ANCHOR_AT         =
 REGION_UTILIZATION_MAX = 0.62
+# slice clock gates in the north band above their columns (band), or at their sinks' centroid
+SLICE_GATE_PLACE  = band
+# inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
+GATES_AT_SINKS    = 1
 PLACE_DENSITY     = 0.66
 PLACE_MAX_FANOUT  = 24
 PLACE_SETUP_MARGIN = 0.0
@@ -145,3 +163,4 @@ ECO_SLEW_BUFFER   = sky130_fd_sc_hd__buf_8
 ECO_SLEW_BUFFER_LENGTH = 600
 ECO_ROUNDS        = 5
 ECO_ANTENNA_MARGIN = 10
+ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_4

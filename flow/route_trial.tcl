@@ -1,8 +1,23 @@
 # Trial global route on the clock-tree database, to judge a floorplan before detailed routing:
-# overflow by layer, the congestion report, and the nets that cross each slice's upper SRAM row
-# against the vertical tracks that its channels offer
+# overflow by layer, the congestion report, the nets that cross each slice's upper SRAM row
+# against the vertical tracks that its channels offer, and setup on the global routes before and
+# after the repair that the routing stage makes there
 
+define_corners slow fast
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
 read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach item $::env(ROUTE_LAYER_ADJUSTMENTS) {
@@ -13,6 +28,9 @@ foreach item $::env(ROUTE_LAYER_ADJUSTMENTS) {
 set start [clock seconds]
 global_route -allow_congestion -congestion_report_file $::env(RESULT_DIR)/congestion.rpt
 puts "trial: global route took [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+puts "trial: setup on the global routes [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
+report_checks -path_delay max -group_path_count 5 -format end
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -95,3 +113,21 @@ for {set slice 0} {$slice < 3} {incr slice} {
 }
 puts "trial: $total_crossing nets cross the upper SRAM rows against $total_tracks tracks"
 write_def $::env(RESULT_DIR)/prd.def
+
+# repair as the routing stage makes it, then the routes again
+set start [clock seconds]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+read_sdc $::env(SDC_FUNC)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+detailed_placement
+global_connect
+global_route -allow_congestion -congestion_report_file $::env(RESULT_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+puts "trial: repair and second global route took [expr {[clock seconds] - $start}] s"
+puts "trial: setup after repair [format %.3f [sta::worst_slack -max]] ns, tns [format %.1f [sta::total_negative_slack -max]] ns"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap input_pins fanout}
+write_def $::env(RESULT_DIR)/prd_repaired.def
