@@ -630,14 +630,58 @@ take detours of up to 4 mm. A step to 3,099 x 1,948 um (6.04 mm\ :sup:`2`, 70 um
 routes in detail, but ends at -1.68 ns with 219 slew violations before the ECO stage, and with a
 slice clock spread of 1.16 ns.
 
-The outline therefore stays at 3,199 x 2,010 um (6.43 mm\ :sup:`2`, still under 7), with seven
-70 um channels in the upper row, 100 um between the accumulator banks and soft placement blockages
-over every channel of 80 um or less. That routes with no violation and closes timing, but leaves
-the core 46.7% full after placement. The starting utilization and the die area are listed misses.
+Release 1.0 kept a 3,199 x 2,010 um outline (6.43 mm\ :sup:`2`) with seven 70 um upper channels,
+which routed and closed with the core 46.7% full after placement.
 
-Vertically the band (150 um in the first arrangement), the stacked 256x32 pair (795 um) and the
-turned accumulator banks (683 um) leave about 258 um of the 1,886 um core height for the band
-between the rows and the south margin.
+Release 1.1 sizes the upper channels by what they carry. The channel between a tone store and its
+stack takes the tone store's port 0 (din0, dout0, wmask0 and part of addr0, 72 pins), the west
+address edges of the symbol buffer and accumulator bank 2, and both buses that leave the stack
+channel. The channel between two columns takes only the next tone store's port 1 (dout1 and addr1,
+35 pins). With equal channels, repair on the global routes overflowed the lower end of every
+tone-to-stack channel at outlines from 6.23 to 6.38 mm\ :sup:`2`. The three tone-to-stack channels
+now get 72% of the width left between the macros and the two channels between columns 28%, the
+channels at the core's west and east edges are 20 um, the accumulator banks of a pair stand 150 um
+apart, soft blockages cover every channel up to 100 um wide, and the band under the pins is 120 um
+deep. Built from 50% starting utilization, this gives the outline below, which routes with no
+short gcell edge and meets setup on the global routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Channel (release 1.1)
+     - Width (um)
+     - Free after keep-outs (um)
+     - Pins on its edges
+   * - Tone store to its stack, three
+     - 93.4
+     - 73.4
+     - 72 plus both stack buses
+   * - Between columns, two
+     - 54.5
+     - 34.5
+     - 35
+   * - Core edges, two
+     - 20.0
+     - 10.0 (one side)
+     - 35
+   * - Between the accumulator banks of a pair, three
+     - 150.0
+     - 130.0
+     - two port-0 edges
+   * - Beside the accumulator pairs, four
+     - 42.3
+     - 22.3 (32.3 at the core edges)
+     - port 1 of one or two banks
+
+The die is 3,138.6 x 1,972.0 um (6.19 mm\ :sup:`2`, under the 7 mm\ :sup:`2` limit and 3.8% over
+the 5.96 mm\ :sup:`2` goal), and the placed core is 52.2% full. At 51 to 56% the same arrangement
+left gcell edges short of tracks after repair, or missed setup on the global routes by more than
+0.5 ns, so the starting utilization and the die area stay listed misses.
+
+Vertically the band (120 um), the stacked 256x32 pair and its channel (855 um) and the turned
+accumulator banks (683 um) leave about 285 um of the 1,950 um core height for the band between the
+rows.
 
 Regions
 -------
@@ -681,6 +725,31 @@ about 120 um, or for moving about 1,500 more cells of each slice from its column
 the first placement trial settles which. The floorplan check in CI measures each region's starting
 utilization, and the first global route's overflow and congestion map are recorded in the runs
 table.
+
+In the release 1.1 layout the placed core is 52.2% full, the band 57.5% and the columns 50.1 to
+52.1%, all under the check's 62% limit for one region.
+
+Placement regions
+-----------------
+
+Release 1.1 tried a placement region for every unit of a slice. The units and their cell areas
+with scan flops, per slice, are the FFT engine (160,000 um\ :sup:`2`), correlator (53,000),
+estimator (49,000), slice timing (13,000), report FIFO (11,000), hop scheduler (10,500), tone sums
+(10,500), accumulator update (10,000) and the slice's own glue (3,000), about 320,000 um\ :sup:`2`.
+The SRAM rows cut a column into three zones. Each unit's region took the share of its zone that
+holds the unit's cells at the zone's own density, in pipeline order from west to east: slice
+timing and report FIFO in the band, next to the ingress and the report arbiter, the tone sums, hop
+scheduler and correlator under the tone store, whose two ports they read, the FFT engine under the
+stack, whose symbol buffer it reads, and the accumulator update and estimator between the
+accumulator banks. The ingress and report took a strip along their pins.
+
+At 56% the zones outside the channels hold a slice at 60 to 65%, because a fifth of the free area
+lies in channels that carry only the SRAM buses. Every plan of regions, including compact regions
+round the places that the placer itself chose, routed worse than free placement at the same outline
+(up to 31% of the die over capacity against 6%), since the tone store's users sit on both of its
+long edges and fixed regions doubled the nets that cross the upper row. The regions stay in the
+flow as settings (``REGION_PLAN``, ``ANCHORED_UNITS``), both empty in this release, and the trials
+are in the floorplan run record.
 
 Macros are placed by a script that finds them by name and places them from the pin order and the
 data flow. Rows next to a macro keep their tap cells (rows shorter than 14 um get none).

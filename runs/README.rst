@@ -169,6 +169,54 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router, DRC and LVS clean
      - 90,168 synthesized cells, 110,534 placed, 1.18 mm2, 46.8% of the free core
+   * - r1 to r5
+     - 5b6c8ef's flow with placement regions per unit (r1 to r3) and round the placer's own
+       places (r4, r5), 56% and 50% outlines
+     - clock tree and trial global route with repair; not taken
+     - -1.73 to -3.88 at global route, -1.52 to -2.53 after repair
+     - down to -726
+     - not kept
+     - 12% to 31% of the die over, 10,265 to 35,966 gcell edges short
+     - not routed
+     - 59 to 52% of the free core
+   * - t3n, s46 to s49, w51 to w56
+     - free placement, outlines from 46% to 56%, equal upper channels (t3n, s) and traffic-sized
+       channels (w)
+     - clock tree and trial global route with repair; not taken
+     - -0.62 (w53) to -1.98 (t3n) after repair; s46 and s49 positive
+     - -0.2 to -139.8 after repair
+     - not kept
+     - w53: none; the others 28 to 5,556 gcell edges short after repair
+     - not routed
+     - 6.07 to 6.38 mm2 dies
+   * - v1, v2
+     - traffic-sized upper channels, 50% outline, band of 90 um (v1) and 120 um (v2)
+     - trial global route with repair passed (no edge short, +0.34 and +0.54 after repair)
+     - +0.54 (v2, after repair)
+     - 0.00
+     - not kept
+     - none after repair
+     - not routed
+     - 6.19 mm2 die, 52.2% of the free core
+   * - c1, e1, e3
+     - clock trials: ``clk`` pin at the middle of the edge (c1), clkbuf_8 and clkbuf_16 only (e1),
+       non-default rules on every level (e3)
+     - clock tree only; latest arrival 6.35, 5.62 and 5.61 ns against 5.25 and 5.61; not taken
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - eco-7's (c1) and r1's (e1, e3) placements
+   * - v2 full, v3 full
+     - the flow of this round without (v2) and with (v3) clock gates at their registers' centroid
+     - full flow to GDS; sign-off layout checks on v2: all passed but antenna (1 net)
+     - +0.566 (v2), +0.546 (v3)
+     - 0.00
+     - +0.056 (v2), +0.033 (v3), shift, ff
+     - none
+     - 0 router; v2 and v3 each one antenna net at sign-off's reading
+     - 6.19 mm2 die, 52.2% of the free core
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.

@@ -262,3 +262,93 @@ is 0; the specification's clocking section says so. The floorplan check traces e
 enable to its port and failed on eco-3's placement with 837 of 840 gates on ``test_mode``. On the
 rebuild eco-4, ``signoff run --only gatesim`` passed test_reset from every start (24 of 25 items,
 the 25th being the pending row, now removed), and equiv, clocks and electrical passed.
+
+Clock tree of release 1.1
+-------------------------
+
+On eco-7 the tree has 4 or 5 buffer levels from the ``clk`` pin to a slice gate and 8 to 11 from
+the gate to the registers, with an inferred unit gate in most branches. The registers of the top
+level sit 15 to 21 levels below the pin, because the tree pads their short branches to the slices'
+insertion. The slice gate of slice 0, the farthest from the pin, saw its clock 1.78 ns after the
+pin at ss (slices 1 and 2 at 1.67 and 1.39 ns), its own gate took 0.31 ns and the column below it
+the remaining 3.2 to 3.4 ns.
+
+Four changes to the top of the tree were tried on full placements and judged at the tree, none
+taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Latest arrival at the tree, ss (ns)
+     - Against
+   * - slice gates at the centroid of their registers (r1's placement)
+     - 5.86
+     - 5.61 with the gates in the band, same placement
+   * - ``clk`` pin at the middle of the north edge (c1, eco-7's floorplan)
+     - 6.35
+     - 5.25; the tree padded slice 1's gate, right under the pin, to 2.52 ns
+   * - non-default rules on every level of the tree (e3)
+     - 5.61
+     - 5.61, no change
+   * - clkbuf_8 and clkbuf_16 only (e1)
+     - 5.62
+     - 5.61
+
+The new outline changed the tree more than any of these. At the tree, v2 (the outline of release
+1.1, gates placed by the placer) reached 5.06 ns at ss, but 5.71 ns once routed and extracted,
+with slice 1 spread over 0.625 ns against the budget of 0.50. The latest registers of slice 1 (the
+occasion registers ``occ_threshold``) hang behind an inferred clock gate that the placer left
+400 um from them. The path to them runs from the slice gate at (1,569, 1,898) um down to a
+branch buffer at (1,545, 924), back up to the band at (1,339, 1,852), into that gate at (1,504,
+1,482) and down again to the registers near (1,408, 1,098): the tree builder branches from the
+centre of a slice's registers, and every register near the band pays for the way down and back.
+
+v3 moves each of the 837 inferred clock gates to the centroid of its registers after placement
+(``GATES_AT_SINKS``). Slice 1's spread fell to 0.491 ns, within its budget, while the latest
+arrival rose to 5.915 ns, since the tree balances every branch to the slowest one and the gates'
+inputs now lie further from the trunk. Both runs met setup and hold with room (v2 +0.566 and
++0.056 ns, v3 +0.546 and +0.033 ns after the ECO stage). v3's placement is the one taken: it
+keeps every clock budget but insertion, which stays listed. A tree whose top is drawn by hand from
+the slice gates to the centres of their columns was not built in this round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Insertion, ss (ns)
+     - Slice spreads, ss (ns)
+     - SRAM pins to slice mean (ns)
+     - Port registers (ns)
+     - Insertion, ff (ns)
+   * - eco-7 (release 1.0)
+     - 5.68
+     - 0.34 to 0.44
+     - within 0.18
+     - 0.042
+     - 2.09
+   * - v2
+     - 5.707
+     - 0.333 to 0.625
+     - within 0.18
+     - 0.012
+     - 2.07
+   * - v3
+     - 5.915
+     - 0.335 to 0.491
+     - within 0.20
+     - 0.081
+     - see the release build
+
+Antennas at the SRAM inputs
+---------------------------
+
+The sign-off's antenna check failed on v2 and v3 with one net each, both into slice 0's tone
+store (``din0[19]`` on v2 at a side-area ratio of 511.2 against 400, ``din0[5]`` on v3 at 963.6),
+while the layout tool's own check passed both. Read on the same DEF, the layout tool counts 26.1
+of gate-area ratio on met4 and a diode's allowance of 2,771.6, and OpenROAD's check, which the
+sign-off uses, 88.7 and no diode. The ECO stage now runs OpenROAD's check on its DEF
+(``flow/antenna_check.tcl``, seen failing on v3's DEF with that one pin) and gives each pin that it
+flags a buffer of its own just outside the SRAM's keep-out, so that only a short wire reaches the
+pin. The cause of the difference between the two readings was not found, and it stays a listed
+weakness.

@@ -113,3 +113,199 @@ The outline therefore stays at route-2's 3,199 x 2,010 um (6.43 mm2), which rout
 56% starting utilization stay listed misses. The next step would be placement regions per slice
 and unit, so that a unit's cells stay on the side of the row that its data comes from, which these
 runs did not try.
+
+
+Release 1.1: placement regions and traffic-sized channels
+=========================================================
+
+This round went back to the 56% outline with placement regions per slice and unit, and then with
+channels sized from what the region runs showed. Each trial is ``make trial-route`` on the full
+placement and clock tree, which now also times the global routes, repairs them as the routing
+stage does and routes again. A trial passes when the routes after repair leave no gcell edge
+short of free tracks and setup on them is within 0.5 ns at ss in ``func``. All trials start from
+the same netlist (90,183 cells, 1.031 mm2 with scan flops).
+
+Fourth arrangement: a region for every unit
+-------------------------------------------
+
+The SRAM rows cut each column into three zones: the band under the pins, the band between the
+rows and the channels of the lower row. ``flow/regions.tcl`` gives every unit of a slice a region
+in one zone (``REGION_PLAN``, west to east), cut across the zone's height so that the zone is
+filled from edge to edge at its own density, with the ingress and report in a strip under their
+pins. Channels under a soft blockage and keep-outs count as no area. At 56% the zones hold the
+slice at 60 to 65%, because a fifth of the free area lies in the channels.
+
+* r1 put the correlator, slice timing and report FIFO in a 180 um band, the FFT, tone sums and
+  hop scheduler between the rows, and the accumulator update and estimator in a 150 um channel
+  between the accumulator banks.
+* r2 kept only the slice timing and report FIFO in a 90 um band and moved the correlator between
+  the rows.
+* r3 is r2 at 50%.
+
+Every region trial routed far worse than the same outline placed freely (``place_r2.png`` shows
+r2's units by colour, ``congestion_r2.png`` its first global route).
+The regions doubled the nets that cross the upper SRAM row, because the correlator, tone sums and
+hop scheduler read the tone store from both of its long edges and no zone lies on both. The thin
+strips of the band (ingress 58 um deep, slice timing at 82 to 89%) and the FFT at 60 to 74%
+between the rows were the hot spots. Placing the slice clock gates at the centroid of their
+registers (r1) gave 5.86 ns of insertion at the tree against 5.61 ns with the gates in the band,
+since the tree then runs down to the centroid and back up to the band's registers.
+
+Fifth arrangement: compact regions where the placer spreads a unit
+------------------------------------------------------------------
+
+With the units of the fourth arrangement fixed in zones the crossings doubled, so r4 let the first
+global placement find each unit's place and then held only the units that it spreads (slice
+timing, report FIFO, hop scheduler, tone sums, accumulator update) to a square of 60% around their
+centroid (``ANCHORED_UNITS``). r5 moved the three report FIFOs next to the report arbiter, because
+the worst path of the free placement at 50% runs from one slice's FIFO through the arbiter's
+round-robin grant into another slice's pop (-1.98 ns after repair, nets of 0.54 to 0.62 pF). Both
+were worse than the free placement: the first placement has no timing or routes in view, so its
+centroids put slice 1's hop scheduler in slice 0's column, and the FIFOs packed at the arbiter made
+a 1,358% gcell at the die's centre.
+
+Sixth arrangement: channels sized by traffic, free placement
+------------------------------------------------------------
+
+Without regions the outline was stepped from 50% (t3n, s49, s48, s46). Each routed globally, but
+repair then overflowed the lower end of the channel between each tone store and its stack
+(``congestion_s49_repaired.png``). That channel takes the tone store's port 0 (din0, dout0, wmask0
+and part of addr0, 72 pins on met4), the stack's west address edges and both buses that leave the
+stack channel, while the channel between columns takes only the next tone store's port 1 (dout1
+and addr1, 35 pins). ``TONE_STACK_SHARE`` now gives the three tone-to-stack channels 72% of the
+inner width instead of 60%, the two channels between columns the rest, and the soft blockages
+cover channels up to 100 um. With the band at 120 um this routes at 50% with no short gcell edge
+(v2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Die (um), mm2
+     - First global route: die over, worst gcell, short edges
+     - Setup on the global routes (ns)
+     - After repair: die over, worst gcell, short edges
+     - Setup after repair (ns)
+     - Crossing nets / tracks
+   * - r1: regions in three zones, band 180 um, 56%
+     - 3,081.5 x 1,936.6, 5.97
+     - 31%, 385%, 24,151
+     - -2.83
+     - not run
+     - not run
+     - 1,233 / 1,071
+   * - r2: regions, band 90 um, 56%
+     - 3,081.5 x 1,936.6, 5.97
+     - 18%, 424%, 19,281
+     - -3.88
+     - 19%, 1,053%, 32,909
+     - -1.79
+     - 896 / 1,071
+   * - r3: r2 at 50%
+     - 3,138.6 x 1,972.0, 6.19
+     - 15%, 328%, 20,390
+     - -1.73
+     - 17%, 501%, 32,150
+     - -2.27
+     - 797 / 1,236
+   * - t3n: r3's outline, no regions
+     - 3,138.6 x 1,972.0, 6.19
+     - 6%, 154%, 0
+     - -2.23
+     - 6%, 171%, 0
+     - -1.98
+     - 448 / 1,236
+   * - r4: compact regions at the placer's centroids, 50%
+     - 3,138.6 x 1,972.0, 6.19
+     - 12%, 324%, 10,265
+     - -1.32
+     - 13%, 311%, 11,640
+     - -1.52
+     - 851 / 1,236
+   * - r5: r4 with the report FIFOs at the arbiter
+     - 3,138.6 x 1,972.0, 6.19
+     - 16%, 1,238%, 33,257
+     - -2.58
+     - 16%, 1,358%, 35,966
+     - -2.53
+     - 999 / 1,236
+   * - s49: no regions, 49%
+     - 3,149.6 x 1,977.4, 6.23
+     - 6%, 168%, 1
+     - -1.67
+     - 6%, 227%, 1,716
+     - +0.16
+     - 820 / 1,266
+   * - s48: 48%
+     - 3,160.7 x 1,985.6, 6.28
+     - 5%, 173%, 0
+     - -1.41
+     - 5%, 292%, 2,405
+     - -0.23
+     - 775 / 1,299
+   * - s46: 46%
+     - 3,184.6 x 2,001.9, 6.38
+     - 6%, 179%, 0
+     - -1.26
+     - 6%, 209%, 615
+     - +0.21
+     - 780 / 1,368
+   * - v1: tone-to-stack channels 72%, band 90 um, 50%
+     - 3,138.6 x 1,972.0, 6.19
+     - 5%, 137%, 0
+     - -0.72
+     - 5%, 138%, 0
+     - +0.34
+     - 464 / 1,236
+   * - v2: v1 with a 120 um band, 50%
+     - 3,138.6 x 1,972.0, 6.19
+     - under 5%, 103 edges over the adjusted capacity, 0
+     - -0.36
+     - under 5%, 247 edges over the adjusted capacity, 0
+     - +0.54
+     - 660 / 1,236
+   * - w53: v2 at 53%
+     - 3,108.7 x 1,953.0, 6.07
+     - 7%, 137%, 0
+     - -2.41
+     - 7%, 138%, 0
+     - -0.62
+     - 757 / 1,149
+   * - w56: v2 at 56%
+     - 3,081.5 x 1,936.6, 5.97
+     - 8%, 293%, 2,613
+     - -2.03
+     - 8%, 320%, 3,298
+     - -1.72
+     - 860 / 1,071
+   * - w56b: w56 with 80% to the tone-to-stack channels
+     - 3,081.5 x 1,936.6, 5.97
+     - 9%, 244%, 4,553
+     - -2.16
+     - 9%, 317%, 5,556
+     - -2.17
+     - 771 / 1,071
+
+w53 is the smallest outline after v2 whose routes leave no edge short of tracks, but it misses
+setup on them by 0.62 ns, on the same path as t3n: a report FIFO's ``head_valid`` runs through the
+report arbiter's round-robin grant into another slice's ``slice_ready`` and that FIFO's entries,
+which spans the die from slice 0 to the arbiter at the report pins and back. w52 and w51 lie
+between and overflow after repair (2,963 and 28 edges short). The outline of release 1.1 is
+therefore v2's, built from 50% (``congestion_v2_repaired.png``).
+
+An arrangement with the SRAMs along the south, west and east edges and their port edges inward,
+so that each slice's logic is one area reaching the band, was weighed by length and not built. With a long edge along the die edge the 15 macros need
+9 x 683.1 + 6 x 479.8 = 9,026 um of edge, against about 6,600 um on those three sides below the
+band, so half of them would stand in a second ring with channels on both sides, which is the
+present plan turned round. Turned the other way they fit (6,134 um), but then each port edge faces
+a neighbouring macro.
+
+Full runs
+---------
+
+v2 was routed in full (make final, the flow's settings of this commit but for ``GATES_AT_SINKS``).
+Detailed routing left no violation, and the ECO stage ended at +0.566 ns setup at ss and +0.056 ns
+hold at ff (shift), against +0.243 ns and +0.019 ns on release 1.0's outline. Its routed clock tree
+reached 5.707 ns at ss in slice 1, with a spread of 0.625 ns there (budget 0.50): the latest
+registers hang behind an inferred clock gate that the placer left 400 um from them, and the
+branch to it runs from the slice gate down to the middle of the column and back up to the band.
