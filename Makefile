@@ -212,14 +212,16 @@ $(BUILD)/pictures/congestion.png: $(CTS_DIR)/$(DESIGN_TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(CTS_DIR)/$(DESIGN_TOP).def IMAGE=$@ STAGE=congestion \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/congestion.log 2>&1
 
-# the final layout by unit: each slice's cells in a colour of its own, the top-level logic, the
-# SRAMs, the pins and the met5 straps
+# the final layout: each slice's cells in a colour of its own (LAYOUT_BY=slice) or each unit's in
+# the same colour in every slice (LAYOUT_BY=unit), the top-level logic, the SRAMs, the pins and the
+# met5 straps
+LAYOUT_BY = unit
 .PHONY: layout-picture
 layout-picture: $(BUILD)/pictures/layout.png
 
 $(BUILD)/pictures/layout.png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/layout_picture.py
 	@mkdir -p $(@D)
-	klayout -zz -r flow/layout_picture.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def \
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(FINAL_DIR)/$(DESIGN_TOP).def -rd by=$(LAYOUT_BY) \
 	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd out=$@ > $(BUILD)/pictures/layout.log 2>&1 \
 	    || { tail -20 $(BUILD)/pictures/layout.log; exit 1; }
 	@grep -h "^layout_picture:" $(BUILD)/pictures/layout.log
@@ -297,10 +299,21 @@ power-sources: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(OPENROAD) -python -exit flow/power_sources.py $(FINAL_DIR)/$(DESIGN_TOP).def signoff/prd_power.toml \
 	    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
+# The committed feed points must be those of the final layout: the IR drop run of release 1.1's
+# first whole run read release 1.0's, which lay on no wire of the new outline.
+.PHONY: power-sources-check
+power-sources-check: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(OPENROAD) -python -exit flow/power_sources.py $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/prd_power.toml \
+	    $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) > $(FINAL_DIR)/power_sources.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/power_sources.log; exit 1; }
+	cmp -s $(FINAL_DIR)/prd_power.toml signoff/prd_power.toml \
+	    || { echo "power sources: signoff/prd_power.toml is not the final layout's; run make power-sources"; exit 1; }
+	@echo "power sources: signoff/prd_power.toml matches the final layout"
+
 # the whole sign-off of both configurations and the project's own checks, from a clean build;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 .PHONY: signoff
-signoff: final synth-ihp
+signoff: final synth-ihp power-sources-check
 	signoff run signoff/prd.toml $(SIGNOFF_ARGS) --out build/signoff/prd
 	signoff run signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/prd_ihp
 	$(MAKE) check-floorplan

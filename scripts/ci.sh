@@ -73,9 +73,10 @@ collect() {
 collect early_prd $early_pid $flow_start
 collect flow $flow_pid $flow_start
 
-# These two go through the stages' content stamps, which two makes at once would both rewrite.
+# These go through the stages' content stamps, which two makes at once would both rewrite.
 step floorplan_check make check-floorplan
 step clock_budgets make clock-budgets
+step power_sources make power-sources-check
 
 # The other layout checks read the finished layout and write nothing that another one reads, so
 # they run side by side.
