@@ -2,16 +2,15 @@
 Symira-PRD integration notes
 ==============================
 
-Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,199.30 x
-2,010.08 um, long edge north. It sits between the front end, which drives its sample bus, and the
+Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,138.58 x
+1,972.00 um, long edge north. It sits between the front end, which drives its sample bus, and the
 uplink controller, which takes its reports. The ports and their rules are in the Symira-PRD
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of run eco-7 (commit a8024a9, ``make handoff``)
-unless a section names another run; every read-back passed on it. The clean clone of the release
-commit 101d25b rebuilt the same layout, identical in its DEF and netlist. The hand-off builds of d3af7f5,
-55af060 and 5978313 had the same outline, pins and grid.
+Every figure below comes from the hand-off build of run eco-8 (the flow of commit 1fbed77, release
+1.1, ``make handoff``) unless a section names another run; every read-back passed on it. Release
+1.0 (commit 101d25b) had a 3,199.30 x 2,010.08 um outline, so its pins, straps and figures differ.
 
 
 Pins
@@ -32,31 +31,33 @@ exact box of each pin.
    * - ``smp_data[0]`` to ``smp_data[127]``
      - 128
      - 39.65
-     - 1,840.83
+     - 1,805.59
    * - ``smp_valid``, ``smp_carrier[1:0]``, ``smp_cfg``, ``smp_frame``
      - 5
-     - 1,854.81
-     - 1,911.67
+     - 1,819.39
+     - 1,875.05
    * - ``smp_clk``, ``smp_rst_n``, ``clk``, ``rst_n``
      - 4
-     - 1,925.65
-     - 1,968.25
+     - 1,888.85
+     - 1,930.71
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``
      - 10
-     - 1,982.23
-     - 2,110.39
+     - 1,944.51
+     - 2,069.63
    * - ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_valid``, ``rpt_ready``
      - 66
-     - 2,123.91
-     - 3,046.03
+     - 2,083.43
+     - 2,987.33
    * - ``scan_out[0]`` to ``scan_out[7]``
      - 8
-     - 3,060.01
-     - 3,159.65
+     - 3,001.13
+     - 3,098.65
 
 The front end's bus should therefore arrive from the west part of the north side and the uplink
 controller's from the east part. Each pin can be reached only on met2 from outside the block,
-because met1 to met4 are closed over the whole outline apart from a 0.46 um window round each pin.
+because met1 to met4 are closed over the whole outline apart from each pin's own shape. (Release
+1.0's LEF opened a 0.46 um window round each pin, which took in other nets' wires as close as
+0.18 um to a pin.)
 Input pins carry the gate area that they drive and output pins the diffusion area of their driver
 (``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``), so that the chip's antenna repair can count them.
 
@@ -64,23 +65,23 @@ Input pins carry the gate area that they drive and output pins the diffusion are
 Power
 =====
 
-met5 carries only the block's VPWR and VGND straps, running east to west across the whole die.
-VPWR has 25 straps and VGND 27, 3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,979.99 um.
-Each strap's last 1.6 um at the west edge and at the east edge is a supply pin, so the LEF gives
-VPWR 50 and VGND 54 pin rectangles. The chip's met5 grid must join every strap at both ends,
-because the block's grid was sized and checked as fed from both ends.
+met5 carries only the block's VPWR and VGND straps, running east to west across the whole die,
+3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,942.31 um, 52 in all as the LEF
+read-back counts them. Each strap's last 1.6 um at the west edge and at the east edge is a supply
+pin, so the LEF gives VPWR 48 and VGND 60 pin rectangles. The chip's met5 grid must join every
+strap at both ends, because the block's grid was sized and checked as fed from both ends.
 
-The LEF closes met5 only under the straps. The gaps between them, up to 52 um wide (22 um and more apart
-from four pairs of straps 1.8 um apart), are free, so the chip may route its own met5 power or
+The LEF closes met5 only under the straps. The gaps between them are free, so the chip may route its own met5 power or
 signals over the block there. Note that the straps lie
 exactly where the LEF obstructs them, which the GDS read-back checks, so nothing else may be
 drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
-with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). The whole sign-off run
-signoff-5 on the hand-off build's layout (eco-7, rebuilt from a clean clone of 101d25b) read
-1.10% on VPWR (19.9 mV) and 1.09% on VGND (19.6 mV) with 201 mW in all. The chip's own drop up to
-the strap ends adds to this and must be budgeted at the chip level.
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.1's layout
+the drop has not been measured yet: the whole run signoff-6 could not run the check, because its
+feed points were still release 1.0's (fixed in commit b80ce22). Release 1.0's grid, the same
+straps on a slightly larger outline, read 1.10% on VPWR and 1.09% on VGND with 201 mW (signoff-5).
+The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
 
 
 Clocks
@@ -119,34 +120,34 @@ registers, which is the reference of the port budgets.
      - Mean (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 5.04
-     - 5.55
-     - 5.27
+     - 5.13
+     - 5.77
+     - 5.32
    * - ss_100C_1v60
      - ``smp_clk``
-     - 5.29
      - 5.42
-     - 5.39
+     - 5.54
+     - 5.51
    * - tt_025C_1v80
      - ``clk``
-     - 2.75
-     - 3.10
-     - 2.92
-   * - tt_025C_1v80
-     - ``smp_clk``
-     - 2.88
-     - 2.96
+     - 2.85
+     - 3.19
      - 2.95
+   * - tt_025C_1v80
+     - ``smp_clk``
+     - 2.96
+     - 3.04
+     - 3.02
    * - ff_n40C_1v95
      - ``clk``
-     - 1.81
-     - 2.04
-     - 1.94
+     - 1.89
+     - 2.09
+     - 1.96
    * - ff_n40C_1v95
      - ``smp_clk``
-     - 1.91
-     - 1.96
      - 1.95
+     - 2.01
+     - 2.00
 
 The chip should balance each clock so that it reaches the block's pin earlier than its own
 registers by the mean arrival. The block's port registers are then clocked with the chip's, and
@@ -185,7 +186,7 @@ its clock at the block's port registers (the mean arrival above), not at the clo
      - 0.0 to 4.0 ns (func), 0.0 to 16.0 ns (shift, both clocks)
 
 For example, at ss_100C_1v60 a ``smp_data`` bit sent at 13.0 ns after the chip's ``smp_clk``
-edge arrives 13.0 + 5.39 = 18.39 ns after the edge at the block's ``smp_clk`` pin, if the chip
+edge arrives 13.0 + 5.51 = 18.51 ns after the edge at the block's ``smp_clk`` pin, if the chip
 balanced as above.
 
 The timing models give the same checks counted from the clock pin. The read-back under a small
@@ -201,17 +202,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 4.002 to 11.775
-     - 3.028 to 33.437
-     - 7.884
+     - 4.281 to 12.177
+     - 4.222 to 34.769
+     - 6.878
    * - tt_025C_1v80
-     - 2.242 to 10.799
-     - 1.689 to 32.623
-     - 4.242
+     - 2.426 to 11.118
+     - 2.342 to 33.365
+     - 3.764
    * - ff_n40C_1v95
-     - 1.528 to 10.459
-     - 1.206 to 32.338
-     - 2.730
+     - 1.641 to 10.671
+     - 1.618 to 32.800
+     - 2.458
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -279,8 +280,8 @@ Scan
 Every flip-flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
 hand-off build each chain holds 2,549 flip-flops (20,392 in all). Where a chain passes from the
 sample clock's tree to the core clock's it holds a lockup latch (``sky130_fd_sc_hd__dlxtn_1``),
-so one tester clock shifts all chains. There are four, ``scan_lockup_2_4``, ``scan_lockup_3_4``,
-``scan_lockup_4_523`` and ``scan_lockup_5_691``.
+so one tester clock shifts all chains. There are four, ``scan_lockup_2_29``, ``scan_lockup_3_417``,
+``scan_lockup_4_375`` and ``scan_lockup_5_401``.
 
 During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
 tester clock. ``test_mode`` opens the slice clock gates and hands the resets to the pins;
@@ -331,6 +332,13 @@ The read-back checks the following, and ``readback.txt`` records each result:
   each pin at its LEF box on drawn metal with its label, and met5 only under the LEF's straps.
 * SPEF: the timer reads each corner's file with the netlist and finds every net with a load
   annotated.
+* Supply netlist: it holds the same instances and signal nets as the plain netlist, and every
+  supply pin of the cells' and SRAMs' LEFs is on VPWR or VGND, none floating or on a signal. The
+  simulator then runs it with the kit's power-pin models of the cells and SRAMs: ``rpt_valid`` is
+  0 in reset and after it, and goes unknown with either supply port open. The tap cells' VPB and
+  VNB stay open, since their LEF has no such pins.
+* Obstructions: KLayout finds all of li1 and met1 to met4 of the GDS inside the LEF's
+  obstructions and pins, and met5 only on the LEF's straps.
 
 
 Estimates
@@ -344,5 +352,5 @@ and 10% on the SRAMs' arcs, early and late (without them, the slow model of eco-
 ``clk`` period of 9.34 ns). The SRAM power behind the IR drop figure is an estimate too (5 mW and
 3 mW a macro, all active).
 
-The slow model gives ``clk`` a minimum period of 9.757 ns, from the session's worst setup slack of
-+0.243 ns with the input drivers left out.
+The slow model gives ``clk`` a minimum period of 9.454 ns, from the session's worst setup slack of
++0.546 ns with the input drivers left out.

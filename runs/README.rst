@@ -198,16 +198,17 @@ typical-only view, so every slack here is an estimate.
      - none after repair
      - not routed
      - 6.19 mm2 die, 52.2% of the free core
-   * - c1, e1, e3
+   * - c1, e1, e3, d2, d4
      - clock trials: ``clk`` pin at the middle of the edge (c1), clkbuf_8 and clkbuf_16 only (e1),
-       non-default rules on every level (e3)
-     - clock tree only; latest arrival 6.35, 5.62 and 5.61 ns against 5.25 and 5.61; not taken
+       non-default rules on every level (e3), at most 200 and 400 um between tree cells (d2, d4)
+     - clock tree only; latest arrival 6.35, 5.62, 5.61, 8.81 and 6.60 ns against 5.25 (c1), 5.61
+       (e1, e3) and 5.30 (d2, d4); not taken
      - not kept
      - not kept
      - not kept
      - not routed
      - not routed
-     - eco-7's (c1) and r1's (e1, e3) placements
+     - eco-7's (c1), r1's (e1, e3) and eco-8's (d2, d4) placements
    * - v2 full, v3 full
      - the flow of this round without (v2) and with (v3) clock gates at their registers' centroid
      - full flow to GDS; sign-off layout checks on v2: all passed but antenna (1 net)
@@ -217,6 +218,16 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; v2 and v3 each one antenna net at sign-off's reading
      - 6.19 mm2 die, 52.2% of the free core
+   * - eco-8, signoff-6
+     - 1fbed77 (clean clone, byte for byte as eco-8); feed points fixed in b80ce22
+     - full flow, GDS, hand-off views (eco-8); whole sign-off run (SIGNOFF FAIL: IR drop could not
+       run, die area open)
+     - +0.548 (sign-off)
+     - 0.00
+     - +0.033 (shift, ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean, 0 antenna nets
+     - 90,168 synthesized cells, 109,421 placed, 1.17 mm2, 52.2% of the free core, 6.19 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -224,7 +235,13 @@ of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture``
 ``route-2`` in `signoff-1.rst <signoff-1.rst>`_; the ECO stage and the second whole run in
 `signoff-2.rst <signoff-2.rst>`_. The floorplan trials are in `floorplan.rst <floorplan.rst>`_, with the congestion maps
 ``congestion_*.png``, and eco-2 to eco-5 in `closure.rst <closure.rst>`_; the whole runs signoff-3
-and signoff-4 in `signoff-3.rst <signoff-3.rst>`_, and the release build's run signoff-5 in
-`signoff-5.rst <signoff-5.rst>`_, with ``signoff.csv`` written by signoff-5.
-``layout.png`` is the routed layout of eco-7 (``make layout-picture``): each slice's cells in a
-colour of its own, the top-level logic, the SRAMs, the pins and the met5 straps.
+and signoff-4 in `signoff-3.rst <signoff-3.rst>`_, and release 1.0's run signoff-5 in
+`signoff-5.rst <signoff-5.rst>`_.
+Release 1.1's trials (regions, outline steps, traffic-sized channels, the full runs v2, v3 and
+eco-8) are in `floorplan.rst <floorplan.rst>`_ with ``place_r2.png`` and the congestion maps
+``congestion_r2.png``, ``congestion_s49_repaired.png`` and ``congestion_v2_repaired.png``, its
+clock trials and the antenna step in `closure.rst <closure.rst>`_, and the release build's whole
+run signoff-6 in `signoff-6.rst <signoff-6.rst>`_, with ``signoff.csv`` now written by signoff-6.
+``layout.png`` is the routed layout of eco-8 (``make layout-picture``, ``LAYOUT_BY=unit``): each
+unit's cells in one colour in every slice, the top-level logic, the SRAMs tinted by slice, the
+pins and the met5 straps.

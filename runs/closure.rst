@@ -273,8 +273,7 @@ insertion. The slice gate of slice 0, the farthest from the pin, saw its clock 1
 pin at ss (slices 1 and 2 at 1.67 and 1.39 ns), its own gate took 0.31 ns and the column below it
 the remaining 3.2 to 3.4 ns.
 
-Four changes to the top of the tree were tried on full placements and judged at the tree, none
-taken:
+Six changes to the tree were tried on full placements and judged at the tree, none taken:
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +293,12 @@ taken:
    * - clkbuf_8 and clkbuf_16 only (e1)
      - 5.62
      - 5.61
+   * - at most 200 um between tree cells (d2, eco-8's placement)
+     - 8.81
+     - 5.30
+   * - at most 400 um between tree cells (d4, eco-8's placement)
+     - 6.60
+     - 5.30
 
 The new outline changed the tree more than any of these. At the tree, v2 (the outline of release
 1.1, gates placed by the placer) reached 5.06 ns at ss, but 5.71 ns once routed and extracted,

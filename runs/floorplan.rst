@@ -309,3 +309,48 @@ hold at ff (shift), against +0.243 ns and +0.019 ns on release 1.0's outline. It
 reached 5.707 ns at ss in slice 1, with a spread of 0.625 ns there (budget 0.50): the latest
 registers hang behind an inferred clock gate that the placer left 400 um from them, and the
 branch to it runs from the slice gate down to the middle of the column and back up to the band.
+
+v3 is v2 with every inferred clock gate moved to its registers' centroid (closure.rst). It met
++0.546 ns setup and +0.033 ns hold after the ECO stage, and the sign-off's antenna check found one
+net into slice 0's tone store (v2 had one too). eco-8 is v3 with the ECO stage's new antenna step,
+which buffered that pin and then found none. A clean clone of commit 1fbed77 rebuilt eco-8 byte
+for byte (DEF and netlist), and that build is release 1.1 (signoff-6.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Die (mm2)
+     - Placed core
+     - Setup, ss (ns)
+     - Hold, ff shift (ns)
+     - Router violations
+     - Antenna nets at sign-off's reading
+   * - eco-7 (release 1.0)
+     - 6.43
+     - 46.8%
+     - +0.243
+     - +0.019
+     - 0
+     - 0
+   * - v2
+     - 6.19
+     - 52.2%
+     - +0.566
+     - +0.056
+     - 0
+     - 1
+   * - v3
+     - 6.19
+     - 52.2%
+     - +0.546
+     - +0.033
+     - 0
+     - 1
+   * - eco-8 (release 1.1)
+     - 6.19
+     - 52.2%
+     - +0.546
+     - +0.033
+     - 0
+     - 0
