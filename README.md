@@ -99,7 +99,7 @@ Open, and not a sign-off item:
 
 ## Release 1.1
 
-Release 1.1 is commit 1fbed77. On a clean clone of it, with `build/` empty:
+Release 1.1 is commit 1fbed77, with the IR feed points of commit b80ce22 (the layout is the same). On a clean clone of it, with `build/` empty:
 
 - `make signoff SIGNOFF_ARGS=--record` (commit 1fbed77) rebuilt eco-8 byte for byte and ran
   signoff-6, which wrote `runs/signoff.csv` and ended SIGNOFF FAIL on the IR drop check alone (it
