@@ -8,8 +8,9 @@ uplink controller, which takes its reports. The ports and their rules are in the
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of run eco-8 (the flow of commit 1fbed77, release
-1.1, ``make handoff``) unless a section names another run; every read-back passed on it. Release
+Every figure below comes from the hand-off build of release 1.1 (``make handoff`` on a clean clone
+of commit e371412, whose layout is eco-8 of commit 1fbed77 byte for byte, recorded with sign-off
+run signoff-7) unless a section names another run; every read-back passed on it. Release
 1.0 (commit 101d25b) had a 3,199.30 x 2,010.08 um outline, so its pins, straps and figures differ.
 
 
@@ -78,10 +79,8 @@ drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
 with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.1's layout
-the drop has not been measured yet: the whole run signoff-6 could not run the check, because its
-feed points were still release 1.0's (fixed in commit b80ce22). Release 1.0's grid, the same
-straps on a slightly larger outline, read 1.10% on VPWR and 1.09% on VGND with 201 mW (signoff-5).
-The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
+(signoff-7) it reads 1.13% (20.4 mV) on VPWR and 1.03% (18.6 mV) on VGND with 199 mW, at slice
+1's lower accumulator banks, the farthest point from the north edge. The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
 
 
 Clocks

@@ -228,6 +228,16 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router, DRC and LVS clean, 0 antenna nets
      - 90,168 synthesized cells, 109,421 placed, 1.17 mm2, 52.2% of the free core, 6.19 mm2 die
+   * - eco-8, signoff-7, release bar
+     - e371412 (clean clone; eco-8 byte for byte)
+     - full flow, GDS; whole sign-off run (SIGNOFF OPEN, die area listed); ``--release`` (SIGNOFF
+       FAIL on the die area alone); hand-off views, every read-back passed
+     - +0.548 (sign-off)
+     - 0.00
+     - +0.033 (shift, ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.13% VPWR, 1.03% VGND
+     - 90,168 synthesized cells, 109,421 placed, 1.17 mm2, 52.2% of the free core, 6.19 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -244,4 +254,5 @@ clock trials and the antenna step in `closure.rst <closure.rst>`_, and the relea
 run signoff-6 in `signoff-6.rst <signoff-6.rst>`_, with ``signoff.csv`` now written by signoff-6.
 ``layout.png`` is the routed layout of eco-8 (``make layout-picture``, ``LAYOUT_BY=unit``): each
 unit's cells in one colour in every slice, the top-level logic, the SRAMs tinted by slice, the
-pins and the met5 straps.
+pins and the met5 straps. Release 1.1's verdicts, signoff-7 and its release-bar run, with the
+hand-off on the same clean clone, are in `signoff-7.rst <signoff-7.rst>`_.
