@@ -15,15 +15,24 @@ to east, with the tone store beside the symbol buffer and the third accumulator 
 row and two accumulator banks in the lower row; all 221 pins on the north edge; met5 power straps
 across the die.
 
-**The design is not signed off.** The whole sign-off run signoff-6, on a clean clone of commit
-1fbed77 (`make signoff SIGNOFF_ARGS=--record`), ended SIGNOFF FAIL: 27 checks passed, among them DRC, LVS, gatesim, equivalence, antenna, electrical and slack; the die-area goal is open (listed), and the IR drop check could not run, because the committed feed points (signoff/prd_power.toml) were still release 1.0's and lay on no strap of the new outline. Commit b80ce22 writes them from the release layout and makes `make signoff` and CI check them against it; the layout is unchanged. A `--release` run of b80ce22 on the same clone was still running when this landed, so **the IR drop of release 1.1 is not yet measured**. The project's own checks on the same
-build left two items open, the starting utilization and the clock insertion budget. Each open item
-is listed with its figure in `signoff/pending`.
+**The design is not signed off.** Release 1.1 (commit e371412, whose layout is run eco-8 of
+commit 1fbed77) has both verdicts, from a clean clone with `build/` empty (runs/signoff-7.rst).
+The whole run signoff-7 (`make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF OPEN: 28 checks
+passed, among them DRC, LVS, IR drop, gatesim, equivalence, antenna, electrical and slack, and the
+die-area goal is open (listed). The release-bar run (`signoff run signoff/prd.toml --release`)
+ended SIGNOFF FAIL on the die area alone, with 29 checks passed. The project's own checks in the
+same `make signoff` call left two listed items open, the starting utilization and the clock
+insertion. Each open item is in `signoff/pending` with its figure.
+
+The work toward release 1.2 (a retimed report path in the RTL, denser outlines and a designed
+clock tree top) is on the branch `release-1.2-wip` and not on main, because no setting of it yet
+keeps every clock budget that release 1.1 keeps (see "Toward release 1.2" below).
 
 ## Targets and results
 
-Every figure comes from signoff-6 and the project's checks in the same `make signoff` call, on the
-clean clone of commit 1fbed77 (runs/signoff-6.rst), unless the row names another run. Slack and
+Every figure is release 1.1's and comes from signoff-7 and the project's checks in the same
+`make signoff` call, on the clean clone of commit e371412 (runs/signoff-7.rst), unless the row
+names another run. Slack and
 power figures rest on the SRAMs' typical-only view and are estimates.
 
 | Target | Specification | Measured | Status |
@@ -35,7 +44,7 @@ power figures rest on the SRAMs' typical-only view and are estimates.
 | Starting utilization | 56%, whole core and each region | 52.2% after placement, band 57.4%, columns 50.1 to 52.2%; at 51% to 56% no arrangement routed with timing (runs/floorplan.rst) | open (listed) |
 | Pins | every interface on the north edge, in order | 221 pins on the north edge in the pin-order file's order | met |
 | Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations; DRC and LVS clean (0 markers) | met |
-| Static IR drop | 3% per rail | not measured on release 1.1: signoff-6 could not run the check (stale feed points, fixed in b80ce22); release 1.0 read 1.10% and 1.09% on its outline | open (not run) |
+| Static IR drop | 3% per rail | 1.13% (20.4 mV) on VPWR and 1.03% (18.6 mV) on VGND, at slice 1's lower accumulator banks (an estimate: the SRAMs' power is their typical view's) | met |
 | Power | reported | 199.3 mW on the workload at tt (SRAMs 135.9 mW, an estimate) | reported |
 | Report latency | at most 4,000 cycles | 3,739 cycles | met |
 | Lost beats | 0 at full rate | 0 | met |
@@ -54,70 +63,98 @@ Closed:
   8747955; two later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
   failing bench run). Release 1.1 changes no RTL.
 - The reference model and twelve bench runs, plus a bench with probes on the clock gates and
-  memories; coverage and mutants as in the sign-off (lines 98.2%, branches 95.9%; mutants 30 of 30 with the bench with probes, 93.3% by the design's own bench, 95.0% in control logic). Every bench run passes on the final
-  netlist too (gatesim, signoff-6).
+  memories; coverage and mutants as in the sign-off (lines 98.2%, branches 95.9%; mutants 30 of
+  30 with the bench with probes, 28 of 30 (93.3%) by the design's own bench, 95.0% in control
+  logic). Every bench run passes on the final netlist too (gatesim, signoff-7).
 - The flow from synthesis through placement, clock tree, routing, a scripted ECO stage and the
-  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (eco-8 and signoff-6), with
-  its slew and antennas read as the sign-off reads them.
-- A smaller outline: 6.19 mm2 against release 1.0's 6.43, with the channels between each tone
-  store and its stack widened for the buses that they carry (specification, floorplan section).
-  Setup +0.546 ns and hold +0.033 ns after the ECO stage, against +0.243 and +0.019 ns.
-- The hand-off views (`make handoff`), each read back: the LEF and the timing models under a small
-  top that instantiates the block, the GDS in KLayout against the LEF and the netlist, the GDS's
-  metal against the LEF's obstructions, the supply netlist against the plain one and in the
-  simulator with the kit's power-pin models, and each SPEF with the netlist in the timer. See
-  doc/integration.rst. The obstruction read-back found release 1.0's LEF leaving a window round
-  each pin that held other nets' wires; the LEF now opens only the pins.
+  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (eco-8, signoff-6 and
+  signoff-7), with its slew and antennas read as the sign-off reads them.
+- Release 1.1's outline: 6.19 mm2 against release 1.0's 6.43, with the channels between each
+  tone store and its stack widened for the buses that they carry (specification, floorplan
+  section). Setup +0.548 ns and hold +0.033 ns at sign-off.
+- Release 1.1's IR drop, 1.13% and 1.03% against 3% (signoff-7).
+- The hand-off views (`make handoff`), each read back, built on release 1.1's clean clone: the
+  LEF and the timing models under a small top that instantiates the block, the GDS in KLayout
+  against the LEF and the netlist, the GDS's metal against the LEF's obstructions, the supply
+  netlist against the plain one and in the simulator with the kit's power-pin models, and each
+  SPEF with the netlist in the timer (doc/integration.rst, runs/signoff-7.rst).
 - The IHP reference's slack by path group (table above).
 
 Open, each listed in `signoff/pending` with its cause:
 
-- The die area (6.19 against 5.96 mm2) and the 56% starting utilization (52.2%). Placement regions
-  per unit, in zones or round the placer's own places, routed worse than free placement at 56%
-  and at 50%; with traffic-sized channels, outlines from 51% to 56% left gcell edges short of
-  tracks after repair or missed setup on the global routes by more than 0.5 ns
-  (runs/floorplan.rst). The path that binds at 53% runs from one slice's report FIFO through the
-  report arbiter's grant into another slice's FIFO.
-- The clock insertion budget: 5.92 ns at ss against 5.5 (`clock_budgets.insertion_slow`, read by
-  `make clock-budgets`). The tree branches from the centre of each slice's registers, and six
-  changes to the tree gave no less (runs/closure.rst). A tree whose top is drawn by hand was not
-  built. The sign-off's own clock checks
-  pass.
+- The die area (6.19 against 5.96 mm2) and the 56% starting utilization (52.2%) of release 1.1.
+  On the branch `release-1.2-wip`, with the retimed report path, outlines up to 57.5% (5.95 mm2)
+  route globally with no short gcell edge and within 0.5 ns of setup, and one was routed in full,
+  but each new outline broke clock budgets that release 1.1 keeps.
+- The clock insertion budget: 5.92 ns at ss against 5.5 on release 1.1
+  (`clock_budgets.insertion_slow`, read by `make clock-budgets`). On the branch, a tree whose top
+  is designed reached 5.14 ns at the tree against 5.71 for the tree builder alone on the same
+  placement, but with slice 0 spread over 0.77 ns, and it has not been routed. The sign-off's own
+  clock checks pass.
 
 Open, and not a sign-off item:
 
-- Mutant 96 (FFT `out_valid` not reset) survives the design's own bench; no port or memory
-  access shows it.
+- Mutants 20 (the slice clock gate's test enable inverted), 28 (the correlator's `r_valid` not
+  reset) and 96 (the FFT's `out_valid` not reset) survive the design's own bench; the bench with
+  probes catches all three. No better test for them was written in this round.
 - The delay cell ahead of `rpt_valid`'s clock pin is of one type, so it can leave that register
   up to about half a cell's delay from the other report port registers.
 - The layout tool's antenna check and OpenROAD's, which the sign-off runs, read nets into the
   SRAM inputs differently (a diode counted, a third of the met4 area); the ECO stage runs both, and
   the cause was not found.
-- CI took 51 minutes on commit 5b6c8ef with the flow beside the function checks, against an aim
-  of 30. The layout checks now run side by side after the flow. The flow itself took 23 minutes on
-  the release clone, 17 of them in the ECO stage's rounds of extraction, timing and rerouting.
+- The rtl check of the sign-off rests 1,346 of 62,117 compare points on 20,000 random cycles, not
+  on a proof, and its DRC does not check density (signoff-7's notes).
+- The ECO stage calls the router's own length limit (`set_net_routing`) directly from
+  `flow/eco.tcl`, outside `tools/`; the branch wraps it in `tools/pnr_hooks.tcl`.
+- CI took 36 minutes on e371412, against an aim of 30. The flow took 31 minutes on signoff-7's
+  clone, most of it in the ECO stage.
 
 ## Release 1.1
 
-Release 1.1 is commit 1fbed77, with the IR feed points of commit b80ce22 (the layout is the same). On a clean clone of it, with `build/` empty:
+Release 1.1 is commit e371412: the layout of commit 1fbed77 (run eco-8) with the IR feed points
+of commit b80ce22. On a clean clone of it, with `build/` empty, in one session:
 
-- `make signoff SIGNOFF_ARGS=--record` (commit 1fbed77) rebuilt eco-8 byte for byte and ran
-  signoff-6, which wrote `runs/signoff.csv` and ended SIGNOFF FAIL on the IR drop check alone (it
-  could not run, see above), with the die-area goal open. make then stopped, so the project's own
-  checks were run one by one on the same clone after commit b80ce22 (layout unchanged): the
-  IHP configuration's lock, design, bench and size passed; the floorplan check and the clock
-  budgets ended OPEN on their listed items (52.2%, 5.915 ns); scan shift, the four-state check,
-  the same-cycle comparison, the long run and equivalence passed.
-- `signoff run signoff/prd.toml --release` on commit b80ce22 had passed its first 16 checks
-  (lock to corners, slack and antenna among them) when this landed; its verdict, and so the IR
-  drop, are not known yet. It will fail at the release bar on the listed die area in any case.
-- `make handoff` was not run on the clean clone. It ran in the working folder on eco-8, the same
-  layout byte for byte, and every read-back passed, the supply netlist and the obstructions
-  among them (doc/integration.rst).
+- `make signoff SIGNOFF_ARGS=--record` rebuilt eco-8 byte for byte (the DEF and netlist digests
+  equal the working folder's and signoff-6's; the GDS differs only in its date fields) and ran
+  signoff-7, which rewrote `runs/signoff.csv` with the same figures and ended SIGNOFF OPEN, with
+  the die area open. Every project check ran in the same call: the IHP configuration's lock,
+  design, bench and size passed; the floorplan check (52.2%) and the clock budgets (insertion
+  5.915 ns) ended OPEN on their listed rows; scan shift, the four-state check, the same-cycle
+  comparison, the long run and equivalence passed. None was run by hand.
+- `signoff run signoff/prd.toml --release` ended SIGNOFF FAIL on the die area alone.
+- `make handoff` passed every read-back.
 
 Release 1.0 is commit 101d25b (runs/signoff-5.rst): 3,199 x 2,010 um, SIGNOFF OPEN on the die
 area alone. A checkout of it rebuilds that release with `make signoff`, as its clean clone did
 then; its files are unchanged, and this round did not rebuild it.
+
+## Toward release 1.2
+
+The branch `release-1.2-wip` holds the work toward release 1.2 that is not yet a release; its
+README and its records (runs/floorplan.rst, runs/closure.rst) give the figures. Every setting it
+adds is off by default, and nothing there is signed off.
+
+- The report path is retimed in the RTL (commits b6e2ae8 and 6431b34, with the reason in each):
+  a two-entry ring per slice beside the arbiter, so no path runs from one slice's report FIFO to
+  another's in one cycle. The locked bench passes unchanged on both mappings (3,740 cycles against
+  3,739, 0 lost beats), and a unit bench of the report path (`make report-unit`) failed on 14 of
+  14 mutated copies of the arbiter.
+- Outlines stepped from 50% on the new RTL: the report arbiter in a strip
+  under its pins (`REPORT_REGION_DENSITY`) and soft blockages over the stacks' channels
+  (`STACK_CHANNEL_BLOCKAGE`) took outlines up to 57.5% (5.95 mm2) through the trial global route
+  with no short gcell edge and within 0.5 ns of setup. The full run at 57.5% (eco-9, with the ECO
+  stage's second split of detoured nets in eco-9b) met setup (+0.348 ns), hold (+0.032 ns), slew
+  and routing, but broke clock budgets: insertion 6.875 ns at ss and 2.452 ns at ff, slices 1 and
+  2 spread 0.650 and 0.529 ns, slice 1's SRAM pins 0.430 ns off, port spreads 0.110 and 0.145 ns.
+  At 50% with the strip (x50r) the report port registers spread 0.490 ns. At 50% without either,
+  the ECO stage stopped on a placement legality failure (DPL-0033).
+- A designed clock tree top (`CLOCK_TOP = designed`): 5.14 ns at the tree
+  against 5.71 ns for the tree builder alone, with slice 0 spread over 0.77 ns; not routed.
+- The ECO stage's call of the router's own length limit goes through `tools/pnr_hooks.tcl`, and
+  the stage splits a net once more when it stays over the slew limit after its length limit.
+
+What stays to do: a clock tree that keeps every budget on a denser outline, the ECO failure at
+50%, and then the whole runs of release 1.2 on a clean clone.
 
 ## Layout of the repository
 
