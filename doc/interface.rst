@@ -265,8 +265,8 @@ Each occasion gives Nsc reports, one per candidate, in candidate order 0 to Nsc 
 
 ``rpt_valid`` and ``rpt_data`` come from registers, and ``rpt_ready`` only enables registers. A
 report is transferred in each ``clk`` cycle with ``rpt_valid`` = 1 and ``rpt_ready`` = 1. While
-``rpt_ready`` is low the reports wait in the slices' four-entry FIFOs, and a slice's estimator waits
-between candidates when its FIFO is full. Every report is delivered, however long ``rpt_ready`` is
+``rpt_ready`` is low the reports wait in the slices' four-entry FIFOs and two-entry stages, and a
+slice's estimator waits between candidates when its FIFO is full. Every report is delivered, however long ``rpt_ready`` is
 held low.
 
 With ``rpt_ready`` high, all reports of an occasion is delivered within 4,000 ``clk`` cycles of the

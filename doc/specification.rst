@@ -72,7 +72,8 @@ The RTL holds one module per file.
    * - ``prd_ingress_fifo``
      - 8 x 132-bit asynchronous FIFO with its flush handshake
    * - ``prd_report``
-     - round-robin over the slices and a two-entry skid buffer at the report port
+     - a two-entry stage per slice, round-robin over the stages and a two-entry skid buffer at
+       the report port
    * - ``prd_slice``
      - one carrier: the units below, five SRAM wrappers and the slice control
    * - ``slice_timing``
@@ -362,10 +363,26 @@ antenna give a peak near (4 - 1/Nrep) T\ :sup:`2` / 2\ :sup:`16`, so T = 8,192 g
 Report path
 -----------
 
-Each slice has a report FIFO of four 62-bit entries. ``prd_report`` grants the slices with a
-waiting report in round-robin order (after slice s, the search starts at s + 1), adds the carrier
-bits and loads a two-entry skid buffer. ``rpt_valid`` and ``rpt_data`` come straight from
-registers, and ``rpt_ready`` only drives register enables.
+Each slice has a report FIFO of four 62-bit entries in its own column, and a two-entry stage in
+``prd_report`` beside the arbiter. The stage takes the FIFO's head in every cycle in which both
+are valid and the stage's ready register is set. That register is set at a clock edge only when
+the stage holds at most one word after the edge, so the stage has room for a word in the next
+cycle whatever the arbiter does. The FIFO therefore sees its pop one cycle after the stage's
+state through a register, and a stage that is full for one cycle costs its slice one cycle of
+pops.
+
+``prd_report`` grants the stages that hold a word in round-robin order (after slice s, the search
+starts at s + 1), pops the granted stage, adds the carrier bits and loads a two-entry skid buffer.
+The grant reads only the stages' counts and the last grant, all registers beside the arbiter, so
+no path runs from one slice's FIFO to another's in one cycle, and every path into or out of a
+slice's column starts or ends at a register. No multicycle or false path is needed. ``rpt_valid``
+and ``rpt_data`` come straight from registers, and ``rpt_ready`` only drives register enables.
+
+Each slice's reports pass through its FIFO and its stage in order, and the arbiter takes each
+stage's words in order, so the reports of each carrier keep their order. A slice counts as
+holding reports while its FIFO holds one, and the words in its stage leave on the ungated clock.
+Three assertions in ``prd_report`` check that no stage takes a word while full, gives one while
+empty or counts past two.
 
 Slice control
 -------------
@@ -479,12 +496,12 @@ The limit is 4,000 cycles from the occasion's last beat on the bus to its last r
    * - FFT, power, peak and CORDIC of the last candidate
      - 100
      -
-   * - Report FIFO, arbiter and skid buffer
-     - 5
-     -
+   * - Report FIFO, stage, arbiter and skid buffer
+     - 6
+     - one cycle for the stage beside the arbiter
    * - Total
-     - 3,730
-     - 270 cycles (7%) below the limit
+     - 3,731
+     - 269 cycles (7%) below the limit
 
 Each slice writes one report every 64 cycles, so three slices at once offer three reports per 64
 cycles to a port that takes one a cycle, and the port never holds the estimators back. The

@@ -1,7 +1,12 @@
-// Report arbiter. A round-robin grant picks one slice with a report, starting
-// the search after the slice granted last, and adds the slice index as the
-// carrier field. Two registered entries sit at the port, so rpt_valid and
-// rpt_data come from flip-flops and rpt_ready reaches only register enables.
+// Report arbiter. Each slice's reports pass through a two-entry stage of its own
+// beside the arbiter: the stage takes a word from its slice's FIFO whenever its
+// registered ready is high, and its ready falls as soon as both entries could be
+// full. A round-robin grant picks one stage with a word, starting the search
+// after the slice granted last, pops it and adds the slice index as the carrier
+// field. Grant and pop act only on registers here, so no path runs from one
+// slice's FIFO to another's in one cycle. Two registered entries sit at the
+// port, so rpt_valid and rpt_data come from flip-flops and rpt_ready reaches
+// only register enables.
 
 module prd_report #(
     parameter NUM_SLICES = 3
@@ -18,7 +23,67 @@ module prd_report #(
 
     localparam [1:0] LAST_SLICE = NUM_SLICES[1:0] - 2'd1;
 
-    wire [3:0]            request = {{(4 - NUM_SLICES){1'b0}}, slice_valid};
+    // per-slice stages
+    wire [NUM_SLICES-1:0]    stage_valid;
+    wire [62*NUM_SLICES-1:0] stage_data;
+    wire [NUM_SLICES-1:0]    push = slice_valid & slice_ready;
+    wire [NUM_SLICES-1:0]    pop;
+
+    genvar s;
+    generate
+        for (s = 0; s < NUM_SLICES; s = s + 1) begin : g_stage
+            reg  [1:0]  stage_count;
+            reg         stage_read;
+            reg         stage_write;
+            reg         stage_ready;
+            reg  [61:0] stage_entry0;
+            reg  [61:0] stage_entry1;
+            wire [1:0]  count_next = stage_count + {1'b0, push[s]} - {1'b0, pop[s]};
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stage_count <= 2'd0;
+                    stage_read <= 1'b0;
+                    stage_write <= 1'b0;
+                    stage_ready <= 1'b0;
+                end else begin
+                    stage_count <= count_next;
+                    // room for a word in the next cycle, whatever the arbiter does then
+                    stage_ready <= count_next != 2'd2;
+                    if (push[s]) begin
+                        stage_write <= ~stage_write;
+                    end
+                    if (pop[s]) begin
+                        stage_read <= ~stage_read;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (push[s] && !stage_write) begin
+                    stage_entry0 <= slice_data[62*s +: 62];
+                end
+                if (push[s] && stage_write) begin
+                    stage_entry1 <= slice_data[62*s +: 62];
+                end
+            end
+
+            assign slice_ready[s] = stage_ready;
+            assign stage_valid[s] = stage_count != 2'd0;
+            assign stage_data[62*s +: 62] = stage_read ? stage_entry1 : stage_entry0;
+
+            // a stage never takes a word while full, and never gives one while empty
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (!(push[s] && stage_count == 2'd2));
+                    assert (!(pop[s] && stage_count == 2'd0));
+                    assert (stage_count != 2'd3);
+                end
+            end
+        end
+    endgenerate
+
+    wire [3:0]            request = {{(4 - NUM_SLICES){1'b0}}, stage_valid};
     reg  [1:0]            next_slice;
     reg  [3:0]            grant_all;
     wire [NUM_SLICES-1:0] grant = grant_all[NUM_SLICES-1:0];
@@ -52,14 +117,14 @@ module prd_report #(
         grant_data = {grant_index, 62'd0};
         for (slice = 0; slice < NUM_SLICES; slice = slice + 1) begin
             if (grant[slice]) begin
-                grant_data[61:0] = slice_data[62*slice +: 62];
+                grant_data[61:0] = stage_data[62*slice +: 62];
             end
         end
     end
 
     wire accept = ~skid_valid & (grant != {NUM_SLICES{1'b0}});
 
-    assign slice_ready = grant & {NUM_SLICES{~skid_valid}};
+    assign pop = grant & {NUM_SLICES{accept}};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
