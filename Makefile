@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) tools/t
                    $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 FLOORPLAN_KEY    = $(SLOW_LIB) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(OUTLINE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) \
                    $(NORTH_BAND) $(NORTH_BAND_DENSITY) $(MACRO_HALO) $(MIN_CHANNEL) $(EDGE_CHANNEL) $(TONE_STACK_SHARE) $(STACK_CHANNEL) \
-                   $(ACC_CHANNEL) $(CHANNEL_BLOCKAGE_WIDTH) $(SRAM_ARRANGEMENT) $(SOUTH_CHANNEL) $(SRAM_ORIENTATIONS) \
+                   $(ACC_CHANNEL) $(CHANNEL_BLOCKAGE_WIDTH) $(STACK_CHANNEL_BLOCKAGE) $(SRAM_ARRANGEMENT) $(SOUTH_CHANNEL) $(SRAM_ORIENTATIONS) \
                    $(SRAM_TOP_PITCH) $(SRAM_TOP_OFFSET) $(PIN_LAYER) $(PIN_MARGIN) $(CENTRE_PIN) $(RAIL_WIDTH) $(MET4_STRAP_WIDTH) \
                    $(MET4_STRAP_PITCH) $(MET5_STRAP_WIDTH) $(MET5_STRAPS_PER_RAIL) $(SRAM_NAMES) $(THREADS)
 
@@ -78,7 +78,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 PLACE_DIR    = $(BUILD)/place
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) tools/tools.mk \
                flow/place.tcl flow/scan.tcl flow/regions.tcl
-PLACE_KEY    = $(REGION_PLAN) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
+PLACE_KEY    = $(REGION_PLAN) $(REPORT_REGION_DENSITY) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
                $(PLACE_SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_BUFFER_CELL) $(SCAN_TREE_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(RC_SETTINGS) $(THREADS)
 
@@ -97,9 +97,9 @@ place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 # both corners, detailed placement. Each later stage keys on its own settings.
 CTS_DIR    = $(BUILD)/cts
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) tools/tools.mk \
-             flow/cts.tcl flow/clock_report.tcl
-CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) \
-             $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(PORT_BUFFER_CELL) \
+             flow/cts.tcl flow/clock_report.tcl $(if $(filter designed,$(CLOCK_TOP)),flow/clock_top.tcl)
+CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(filter designed,$(CLOCK_TOP)) \
+             $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(CLOCK_TRIM_CELLS) $(PORT_BUFFER_CELL) \
              $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS) $(THREADS)
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN_TOP).odb FORCE
@@ -140,7 +140,7 @@ ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS
              flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
              flow/antenna_check.tcl
 ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
+             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SRAM_CLOCK_OFFSET) $(ECO_SLICE_CLOCK_SPREAD) $(CLOCK_TRIM_CELLS) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
@@ -270,6 +270,11 @@ x-check:
 .PHONY: same-cycle
 same-cycle:
 	bash scripts/same_cycle.sh
+
+# the report path's unit bench, several seeds
+.PHONY: report-unit
+report-unit:
+	bash scripts/report_unit.sh
 
 # 128 repetitions across the 40 ms gap, with a 64-repetition carrier beside it
 .PHONY: long-run
