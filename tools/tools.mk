@@ -6,6 +6,9 @@ PNR_TOOL     = laypnr
 # synthesis: $(call synth_run,SCRIPT,LOG)
 synth_run    = $(SYNTH_TOOL) $(1) > $(2) 2>&1
 
+# the tool's own commands that the layout scripts call through procedures
+PNR_HOOKS    = tools/pnr_hooks.tcl
+
 # layout: $(call pnr_run,SCRIPT,LOG)
 pnr_run      = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
 
