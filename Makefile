@@ -98,7 +98,7 @@ place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 CTS_DIR    = $(BUILD)/cts
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) tools/tools.mk \
              flow/cts.tcl flow/clock_report.tcl $(if $(filter designed,$(CLOCK_TOP)),flow/clock_top.tcl)
-CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(filter designed,$(CLOCK_TOP)) \
+CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_GATE_MERGE) $(filter designed,$(CLOCK_TOP)) \
              $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(CLOCK_TRIM_CELLS) $(PORT_BUFFER_CELL) \
              $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS) $(THREADS)
 
@@ -116,8 +116,8 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 # routing: global route, antenna repair, detailed route, timing at both corners, fill
 ROUTE_DIR    = $(BUILD)/route
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-               flow/route.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl
-ROUTE_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+               flow/route.tcl flow/clock_report.tcl flow/clock_trim.tcl flow/extract.tcl flow/extract_corner.tcl
+ROUTE_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_BUFFERS) $(SLICE_CLOCK_SPREAD_TRIM) $(SRAM_CLOCK_OFFSET_TRIM) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
                $(DIODE_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(ROUTE_THREADS)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN_TOP).odb FORCE
@@ -137,10 +137,10 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 # routed wires with a margin, then incremental routes and fill
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
-             flow/eco.tcl flow/clock_report.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
+             flow/eco.tcl flow/clock_report.tcl flow/clock_trim.tcl tools/pnr_hooks.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
              flow/antenna_check.tcl
 ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(ECO_SRAM_CLOCK_OFFSET) $(ECO_SLICE_CLOCK_SPREAD) $(CLOCK_TRIM_CELLS) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
+             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(CLOCK_TRIM_CELLS) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE

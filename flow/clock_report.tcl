@@ -11,37 +11,70 @@ proc clock_pin_arrival {pin clock corner} {
     list $early $late
 }
 
-# Registers within a few cells of a port, walking through buffers and logic.
-proc port_registers {port_pattern registers} {
+# Registers within a few cells of a port, walking through logic. Buffers and inverters count
+# for no level, because repair strings up to five of them between a port and its register. A port
+# that reaches no register stops the run, so that a group can't lose its members unseen. The walk
+# stops at clock gates, whose latches capture the enable, unless asked to pass them.
+proc port_registers {port_pattern registers {through_gates 0}} {
     set block [ord::get_db_block]
     set found {}
     foreach bterm [$block getBTerms] {
         if {![string match $port_pattern [$bterm getName]]} continue
         set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-        set nets [list [$bterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {$output != [$iterm isOutputSignal]} continue
-                    set inst [$iterm getInst]
-                    set name [$inst getName]
-                    if {[dict exists $registers $name]} {
-                        dict set found $name 1
-                        continue
-                    }
-                    if {[[$inst getMaster] isBlock]} continue
-                    foreach other [$inst getITerms] {
-                        if {$output == [$other isOutputSignal]} continue
-                        if {[[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-                        if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
-                    }
+        set reached 0
+        set queue [list [list [$bterm getNet] 0]]
+        set seen {}
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] net depth
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [$net getId]]} continue
+            dict set seen [$net getId] 1
+            foreach iterm [$net getITerms] {
+                if {$output != [$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {[dict exists $registers $name]} {
+                    dict set found $name 1
+                    incr reached
+                    continue
+                }
+                # A clock gate captures its enable itself: the registers behind it are not
+                # reached through data.
+                if {[[$inst getMaster] isBlock]} continue
+                if {!$through_gates && [string match *dlclkp* [[$inst getMaster] getName]]} continue
+                set next_depth [expr {[regexp {__(clk)?(buf|inv|dlygate)} [[$inst getMaster] getName]] ? $depth : $depth + 1}]
+                if {$next_depth >= 4} continue
+                foreach other [$inst getITerms] {
+                    if {$output == [$other isOutputSignal]} continue
+                    if {[[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+                    if {[$other getNet] ne "NULL"} { lappend queue [list [$other getNet] $next_depth] }
                 }
             }
-            set nets $next
         }
+        if {!$reached} { error "port [$bterm getName] reaches no register" }
     }
     dict keys $found
+}
+
+# The clock gate ahead of a register, through clock buffers, or nothing
+proc clock_gate_of {inst} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set clock_in ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK A}} { set clock_in $iterm }
+        }
+        if {$clock_in eq "" || [$clock_in getNet] eq "NULL"} { return "" }
+        set driver ""
+        foreach iterm [[$clock_in getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match *dlclkp* $master]} { return $driver }
+        if {![string match *clkbuf* $master]} { return "" }
+        set inst $driver
+    }
+    return ""
 }
 
 proc report_clock_arrivals {file} {

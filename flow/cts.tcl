@@ -21,42 +21,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
-# clock trees of clk and smp_clk
-# The SRAM clock pins are sinks of the slice trees like any register, so that the half-cycle read
-# path sees the same insertion delay at the macro and at its capture register.
-set start [clock seconds]
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    {*}$::env(CTS_TOOL_ARGS)
-
-# The report port registers sit within 150 um of each other behind four inferred clock gates, and
-# the tree reached each gate by a branch of its own, padded to the tree's latency by long detours:
-# routed, the branches came 0.24 ns apart at ss (eco-6), against the specification's 0.10 ns for
-# the port registers. The gates are moved onto the earliest gate's input net, so that only their
-# short local subtrees differ. Tried on eco-6's tree: the spread there fell from 0.073 to 0.040 ns
-# and no other group moved. Onto the latest gate's net, its other registers came 0.07 ns later,
-# and behind one new buffer the port registers came 0.27 ns later. A port register without a gate
-# gets delay cells ahead of its clock pin instead.
-proc clock_gate_of {inst} {
-    for {set depth 0} {$depth < 12} {incr depth} {
-        set clock_in ""
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] in {CLK A}} { set clock_in $iterm }
-        }
-        if {$clock_in eq "" || [$clock_in getNet] eq "NULL"} { return "" }
-        set driver ""
-        foreach iterm [[$clock_in getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        set master [[$driver getMaster] getName]
-        if {[string match *dlclkp* $master]} { return $driver }
-        if {![string match *clkbuf* $master]} { return "" }
-        set inst $driver
-    }
-    return ""
-}
-
+# Report port registers after the tree. Where several clock gates remain ahead of them, the gates
+# are moved onto the earliest gate's input net, so that only their local subtrees differ (eco-6:
+# 0.073 to 0.040 ns), and the earlier gates get delay cells. Port registers without a gate move to
+# the gates' input net behind a chain of delay cells that matches a gate and its subtree.
 proc remove_unloaded_clock_buffers {net} {
     set removed 0
     while {$net ne "NULL" && $net ne ""} {
@@ -89,6 +57,7 @@ proc join_port_clock_gates {patterns} {
     }
     set gates {}
     set gated {}
+    set members {}
     set free {}
     foreach pattern $patterns {
         foreach name [port_registers $pattern $registers] {
@@ -96,6 +65,7 @@ proc join_port_clock_gates {patterns} {
             if {$gate ne ""} {
                 dict set gates [$gate getName] $gate
                 dict set gated $name [dict get $registers $name]
+                dict lappend members [$gate getName] [dict get $registers $name]
             } else {
                 dict set free $name [dict get $registers $name]
             }
@@ -103,8 +73,24 @@ proc join_port_clock_gates {patterns} {
     }
     if {[dict size $gates] < 2} {
         puts "cts: [dict size $gates] clock gates ahead of the ports $patterns, none moved"
-        return
+        if {[dict size $gates]} { set ::port_gate_net [[[lindex [dict values $gates] 0] findITerm CLK] getNet] }
+    } else {
+        join_gates $gates $patterns
+        balance_gates $members $patterns
     }
+    balance_free_registers $gated $free
+}
+
+proc mean_arrival {pins} {
+    set times {}
+    foreach pin $pins {
+        set arrival [clock_pin_arrival $pin clk slow]
+        lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc join_gates {gates patterns} {
     estimate_parasitics -placement
     set earliest ""
     set earliest_time 1e9
@@ -125,48 +111,184 @@ proc join_port_clock_gates {patterns} {
         $iterm connect $target
         incr removed [remove_unloaded_clock_buffers $old]
     }
+    set ::port_gate_net $target
     puts [format "cts: %d clock gates of the ports %s moved onto %s, the input net of the earliest, %d unloaded buffers removed" \
         [dict size $gates] $patterns [$target getName] $removed]
-    # Port registers without a gate (rpt_valid) hang on a leaf of their own: each gets delay cells
-    # ahead of its clock pin while they bring it nearer the gated registers' mean.
-    estimate_parasitics -placement
-    set times {}
-    dict for {name pin} $gated {
-        set arrival [clock_pin_arrival $pin clk slow]
-        lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    dict for {name pin} $free {
-        set arrival [clock_pin_arrival $pin clk slow]
-        set time [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-        set added 0
-        while {$added < 4} {
-            set iterm [[$block findInst $name] findITerm CLK]
+}
+
+# Delay cells ahead of an instance's clock pin, one at a time, each the trim cell that brings the
+# mean arrival at the given pins nearest the target, while one does.
+proc add_delay_cells {inst pins target tag {limit 6}} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDefUnits])}]
+    set pin_name "[string map {\\[ [ \\] ]} [$inst getName]]/[expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]"
+    set time [mean_arrival $pins]
+    set added 0
+    while {$added < $limit} {
+        set best ""
+        set best_time $time
+        foreach cell $::env(CLOCK_TRIM_CELLS) {
+            lassign [$inst getLocation] x y
+            set iterm [$inst findITerm [lindex [split $pin_name /] end]]
             set old [$iterm getNet]
-            set location [[$block findInst $name] getLocation]
-            set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $::env(CLOCK_BALANCE_CELL) \
-                -location [list [expr {[lindex $location 0] / double([$block getDefUnits])}] \
-                               [expr {[lindex $location 1] / double([$block getDefUnits]) + 5.0}]] \
-                -buffer_name port_clock_delay -net_name port_clock_delay]
+            set buffer [insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $cell \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 5.0}]] -buffer_name $tag -net_name $tag]
             estimate_parasitics -placement
-            set arrival [clock_pin_arrival $pin clk slow]
-            set delayed [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
-            if {abs($delayed - $mean) >= abs($time - $mean)} {
-                set inst [$block findInst [get_full_name $buffer]]
-                set net [$iterm getNet]
-                $iterm disconnect
-                $iterm connect $old
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $net
-                estimate_parasitics -placement
-                break
-            }
-            set time $delayed
-            incr added
+            set delayed [mean_arrival $pins]
+            if {abs($delayed - $target) < abs($best_time - $target)} { set best $cell; set best_time $delayed }
+            set net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $old
+            odb::dbInst_destroy [$block findInst [get_full_name $buffer]]
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
         }
+        if {$best eq ""} break
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins [list [get_pins $pin_name]] -buffer_cell $best \
+            -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 5.0}]] -buffer_name $tag -net_name $tag
+        estimate_parasitics -placement
+        set time [mean_arrival $pins]
+        incr added
+    }
+    list $added $time
+}
+
+# The gates' own subtrees still differ in depth. Each gate whose registers come earlier than the
+# latest gate's gets delay cells ahead of its clock pin while they bring it nearer.
+proc balance_gates {members patterns} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set latest -1e9
+    dict for {name pins} $members {
+        set time [mean_arrival $pins]
+        dict set times $name $time
+        if {$time > $latest} { set latest $time }
+    }
+    dict for {name pins} $members {
+        lassign [add_delay_cells [$block findInst $name] $pins $latest port_gate_delay] added time
+        puts [format "cts: port clock gate %s has %d delay cells ahead of it, %.3f ns against the latest gate's %.3f ns" \
+            $name $added $time $latest]
+    }
+}
+
+# Port registers without a gate (rpt_valid) hang on a leaf of their own, where even one delay cell
+# overshoots the gated registers (0.077 ns early, n50m). They move to the gates' input net and
+# get a chain of delay cells that matches the gate and its subtree.
+proc balance_free_registers {gated free} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set mean [mean_arrival [dict values $gated]]
+    dict for {name pin} $free {
+        set iterm [[$block findInst $name] findITerm CLK]
+        if {[info exists ::port_gate_net] && [$iterm getNet] ne $::port_gate_net} {
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $::port_gate_net
+            remove_unloaded_clock_buffers $old
+            estimate_parasitics -placement
+        }
+        lassign [add_delay_cells [$block findInst $name] [list $pin] $mean port_clock_delay 16] added time
         puts [format "cts: port register %s has %d delay cells ahead of its clock, %.3f ns against the gated mean %.3f ns" \
             $name $added $time $mean]
     }
+}
+
+# Synthesis splits the clock gate of a wide register into gates of 17 registers each, all on one
+# enable. The report port registers lie along 600 um of the north edge, and the tree builder gave
+# each of their gates a subtree of its own: they came 0.41 ns apart at the tree (n50) against
+# the 0.10 ns of the port budget. Gates of the port registers with the same inputs are therefore
+# merged into one ahead of the tree, which then balances all their registers in one subtree.
+proc net_through_buffers {net} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    $net getName
+}
+
+proc merge_clock_gates {patterns} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst ref_name] in $::env(SRAM_NAMES)} continue
+        dict set registers [string map {[ \\[ ] \\]} [get_full_name $inst]] $pin
+    }
+    set gates {}
+    if {$::env(CLOCK_GATE_MERGE) eq "all"} {
+        foreach inst [$block getInsts] {
+            if {[string match *dlclkp* [[$inst getMaster] getName]] && ![string match *u_slice_cg* [$inst getName]]} {
+                lappend gates $inst
+            }
+        }
+    } else {
+        foreach pattern $patterns {
+            foreach name [port_registers $pattern $registers 1] {
+                set gate [clock_gate_of [$block findInst $name]]
+                if {$gate ne ""} { lappend gates $gate }
+            }
+        }
+    }
+    # The test enable reaches each gate through its own buffers from test_mode.
+    set groups {}
+    foreach gate [lsort -unique $gates] {
+        set key {}
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            lappend key [[$iterm getMTerm] getName] [net_through_buffers [$iterm getNet]]
+        }
+        dict set groups $key [$gate getName] $gate
+    }
+    set merged 0
+    dict for {key gates} $groups {
+        set kept [lindex [dict values $gates] 0]
+        set kept_net [[$kept findITerm GCLK] getNet]
+        foreach gate [lrange [dict values $gates] 1 end] {
+            set net [[$gate findITerm GCLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $gate} continue
+                $iterm disconnect
+                $iterm connect $kept_net
+            }
+            odb::dbInst_destroy $gate
+            odb::dbNet_destroy $net
+            incr merged
+        }
+        # the kept gate at the centre of its registers
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$kept_net getITerms] {
+            if {[$iterm getInst] eq $kept} continue
+            set location [[$iterm getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+            incr count
+        }
+        $kept setLocation [expr {$x / $count}] [expr {$y / $count}]
+        if {[dict size $gates] > 1} { puts "cts: clock gate [$kept getName] now clocks $count registers" }
+    }
+    puts "cts: $merged clock gates merged, [dict size $groups] left"
+}
+
+merge_clock_gates {rpt_data* rpt_valid rpt_ready}
+
+# clock trees of clk and smp_clk
+# The SRAM clock pins are sinks of the slice trees like any register, so that the half-cycle read
+# path sees the same insertion delay at the macro and at its capture register.
+set start [clock seconds]
+estimate_parasitics -placement
+if {$::env(CLOCK_TOP) eq "designed"} {
+    source $::env(FLOW_DIR)/clock_top.tcl
+} else {
+    clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+        {*}$::env(CTS_TOOL_ARGS)
 }
 
 set_propagated_clock [all_clocks]

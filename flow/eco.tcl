@@ -54,7 +54,8 @@ proc begin_edits {} {
     set block [ord::get_db_block]
     set ::placed {}
     foreach inst [$block getInsts] {
-        dict set ::placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus]]
+        dict set ::placed [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getPlacementStatus] \
+            [$inst getOrient]]
     }
     set ::connected {}
     foreach net [$block getNets] {
@@ -64,18 +65,49 @@ proc begin_edits {} {
     global_route -start_incremental
 }
 
-# Legalisation moves only new and resized cells: every other cell goes back to where it was and
-# is locked meanwhile. Nets whose pins were added, removed, resized or moved are then routed
-# again from scratch, and the timer gets the new wires.
+# Legalisation moves only new, resized and moved cells, each first put onto the nearest row with
+# that row's orientation; every other cell keeps its place and orientation and is locked
+# meanwhile. A cell counts as unchanged only with its master and its place: repair removed a
+# buffer and gave a new hold buffer the same name elsewhere, which was then locked in the old
+# one's place and failed the placement check (DPL-0033 on n50t, hold19554). Nets whose pins were
+# added, removed, resized or moved are then routed again from scratch, and the timer gets the new
+# wires.
+proc move_into_rows {inst} {
+    set block [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box dx] < $width} continue
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} { set best_distance $distance; set best [list $row_x [$box yMin] [$row getOrient]] }
+    }
+    if {$best ne ""} {
+        $inst setLocation {*}[lrange $best 0 1]
+        $inst setOrient [lindex $best 2]
+    }
+}
+
 proc finish_edits {} {
     set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {![dict exists $::placed $name] || [lindex [dict get $::placed $name] 0] ne [$inst getMaster]
+            || [lindex [dict get $::placed $name] 1] ne [$inst getLocation]} {
+            move_into_rows $inst
+        }
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $::placed $name]} continue
-        lassign [dict get $::placed $name] master location status
-        if {$master ne [$inst getMaster]} continue
-        $inst setLocation {*}$location
+        lassign [dict get $::placed $name] master location status orient
+        if {$master ne [$inst getMaster] || $location ne [$inst getLocation]} continue
+        $inst setOrient $orient
         $inst setPlacementStatus LOCKED
         lappend locked $inst $status
     }
@@ -189,7 +221,7 @@ proc limit_detours {pins} {
             }
         }
         set length [expr {1.5 * $hpwl + 50.0}]
-        if {[catch {set_net_routing -max_length $length [get_nets $name]} message]} {
+        if {[catch {limit_net_length [get_nets $name] $length} message]} {
             puts "eco: no length limit on $name: $message"
         }
         dict set ::detours $name $length
@@ -222,6 +254,9 @@ proc repair_slew_setup_hold {} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
 }
+
+source $::env(FLOW_DIR)/clock_trim.tcl
+source $::env(PNR_HOOKS)
 
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
@@ -265,6 +300,7 @@ remove_fillers
 
 # first round
 begin_edits
+trim_port_clocks eco
 repair_slew_setup_hold
 finish_edits
 report_figures round1

@@ -100,6 +100,13 @@ proc place_srams_tone_north {} {
         place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$upper_top - $long}] [sram_orientation u_tone_mem]
         place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$upper_top - $small_height}] [sram_orientation u_sym_buf]
         place_sram [sram_instance $slice u_acc_mem2] $stack_x [expr {$stack_top - $small_height}] [sram_orientation u_acc_mem2]
+        # The channel inside the stack carries the stack's buses, and the cells that repair put
+        # there at 53% (x53r) lost 1.6 ns on their detours.
+        if {$::env(STACK_CHANNEL_BLOCKAGE)} {
+            set halo $::env(MACRO_HALO)
+            create_blockage -region [list $stack_x [expr {$stack_top + $halo}] [expr {$stack_x + $small_width}] \
+                [expr {$upper_top - $small_height - $halo}]] -soft
+        }
 
         set pair_x [expr {$core_x0 + $lower_gap + $slice * ($pair_width + $lower_gap)}]
         place_sram [sram_instance $slice u_acc_mem0] $pair_x [expr {$lower_top - $long}] [sram_orientation u_acc_mem0]
@@ -144,6 +151,13 @@ proc place_srams_accumulators_north {} {
         set stack_x [expr {$column_x + $short + $lower_gap}]
         place_sram [sram_instance $slice u_tone_mem] $column_x [expr {$tone_top - $long}] [sram_orientation u_tone_mem]
         place_sram [sram_instance $slice u_acc_mem2] $stack_x [expr {$stack_top - $small_height}] [sram_orientation u_acc_mem2]
+        # The channel inside the stack carries the stack's buses, and the cells that repair put
+        # there at 53% (x53r) lost 1.6 ns on their detours.
+        if {$::env(STACK_CHANNEL_BLOCKAGE)} {
+            set halo $::env(MACRO_HALO)
+            create_blockage -region [list $stack_x [expr {$stack_top + $halo}] [expr {$stack_x + $small_width}] \
+                [expr {$upper_top - $small_height - $halo}]] -soft
+        }
         place_sram [sram_instance $slice u_sym_buf] $stack_x [expr {$stack_top - 2 * $small_height - $::env(STACK_CHANNEL)}] \
             [sram_orientation u_sym_buf]
     }

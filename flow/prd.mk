@@ -70,6 +70,8 @@ TONE_STACK_SHARE  = 0.72
 STACK_CHANNEL     = 60.0
 ACC_CHANNEL       = 150.0
 CHANNEL_BLOCKAGE_WIDTH = 100.0
+# a soft blockage over the channel between the two SRAMs of each stack (1) or none (0)
+STACK_CHANNEL_BLOCKAGE = 0
 SRAM_ARRANGEMENT  = tone_north
 SOUTH_CHANNEL     = 40.0
 SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
@@ -107,6 +109,8 @@ ANCHORED_DENSITY  = 0.60
 # units anchored at a top-level unit rather than where the placer put them
 ANCHOR_AT         =
 REGION_UTILIZATION_MAX = 0.62
+# the report arbiter in a strip under its pins at this density (0: free)
+REPORT_REGION_DENSITY = 0
 # slice clock gates in the north band above their columns (band), or at their sinks' centroid
 SLICE_GATE_PLACE  = band
 # inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
@@ -119,8 +123,15 @@ PLACE_SETUP_MARGIN = 0.0
 CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_MAX_SKEW      = 0.15
+# Clock gates on one enable merged ahead of the tree: those on the report port's paths (ports) or
+# all of them (all). With the report port's eight gates merged into two, the tree's insertion at
+# ss fell from 5.40 to 4.83 ns (n50, gports); with all of them merged it was 5.17 ns (gall).
+CLOCK_GATE_MERGE  = ports
+# top of the clk tree from the tree builder (stock) or from flow/clock_top.tcl (designed)
+CLOCK_TOP         = stock
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
 CLOCK_BALANCE_STEP = 0.25
+CLOCK_TRIM_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 PORT_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
 CTS_SETUP_MARGIN  = 0.20
 HOLD_MARGIN       = 0.15
@@ -141,6 +152,10 @@ ROUTE_SETUP_MARGIN = 0.10
 # the global routes, 27 pins were over the limit after detailed routing, and at 35% seven.
 ROUTE_SLEW_MARGIN = 35
 ROUTE_LAYER_ADJUSTMENTS = met1:0.2 met2:0.15 met3:0.05 met4:0.05
+# At global route, clock buffers above a slice's latest pins are resized while its spread or an
+# SRAM's offset exceeds these, which leave 0.08 ns of the 0.50 and 0.30 ns budgets to routing.
+SLICE_CLOCK_SPREAD_TRIM = 0.42
+SRAM_CLOCK_OFFSET_TRIM = 0.22
 DIODE_CELL        = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN    = 50

@@ -409,7 +409,54 @@ proc create_anchored_regions {units density} {
         lassign $key slice unit
         make_region "slice${slice}_[string range $unit 2 end]" $free [dict get $found $key]
         lappend obstacles {*}$free
-        puts [format "regions: slice %d %-10s %6.0f um2 of cells around (%.0f, %.0f) um in a %.0f um square" \
+        puts [format "regions: slice %s %-10s %6.0f um2 of cells around (%.0f, %.0f) um in a %.0f um square" \
             $slice $unit $sum_area $centre_x $centre_y [expr {2 * $half}]]
     }
+}
+
+# A strip along the north edge under the report pins for the report arbiter and its stages. Free,
+# the placer put the arbiter into slice 1's channel between its tone store and its stack, where
+# its nets took 309 of the 714 that crossed the channel (x56). The strip is as deep as the
+# arbiter's cells need at the given density.
+proc create_report_region {density} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set halo $::env(MACRO_HALO)
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend obstacles [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
+                                [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
+    }
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        if {[lindex [instance_unit [$inst getName]] 1] ne "u_report"} continue
+        lappend members $inst
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set x0 1e9
+    set x1 -1e9
+    foreach bterm [$block getBTerms] {
+        if {![string match rpt_* [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x0 [expr {min($x0, double([$box xMin]) / $dbu)}]
+        set x1 [expr {max($x1, double([$box xMax]) / $dbu)}]
+    }
+    set core [$block getCoreArea]
+    set core_y1 [expr {double([$core yMax]) / $dbu}]
+    set need [expr {$area / $density}]
+    set depth [expr {$need / ($x1 - $x0)}]
+    while 1 {
+        set free [free_rectangles [list $x0 [expr {$core_y1 - $depth}] $x1 $core_y1] $obstacles]
+        if {[rectangles_area $free] >= $need || $depth > 1000} break
+        set depth [expr {$depth + 2.0}]
+    }
+    make_region report $free $members
+    puts [format "regions: report arbiter, %d cells of %.0f um2, in a strip from %.0f to %.0f um, %.0f um deep" \
+        [llength $members] $area $x0 $x1 $depth]
 }

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/extract.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
 
 define_corners slow fast
 read_liberty -corner slow $::env(SLOW_LIB)
@@ -44,6 +45,9 @@ estimate_parasitics -global_routing
 puts "route: at global route"
 report_worst_slack -max
 report_worst_slack -min
+
+# clock buffers resized where a slice's spread or SRAM offset nears its budget on these wires
+trim_slice_clocks route
 
 # repair on the global routes, then the routes again around the changed cells
 # Wires leave the estimate once they are routed in detail, so slew and load keep a margin here.

@@ -1,0 +1,157 @@
+# Clock arrivals trimmed against the budgets that the tree's placement estimate leaves near their
+# limits. Only the sizes of cells already in the tree change.
+
+proc mean_arrival_at {pins} {
+    set times {}
+    foreach pin $pins {
+        set arrival [clock_pin_arrival $pin clk slow]
+        if {[llength $arrival]} { lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}] }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc clock_register_pins {} {
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst ref_name] in $::env(SRAM_NAMES)} {
+            lappend macros $pin
+        } else {
+            dict set registers [string map {[ \\[ ] \\]} [get_full_name $inst]] $pin
+        }
+    }
+    list $registers $macros
+}
+
+proc pin_driver {pin} {
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {![llength $drivers]} { return "" }
+    get_cells -of_objects [lindex $drivers 0]
+}
+
+# Report port registers without a gate sit behind a chain of delay cells (flow/cts.tcl). The last
+# cells of each chain are resized, one swap at a time, towards the gated port registers' mean: on
+# n50m's routed wires that took the group from 0.112 to 0.070 ns of spread, against 0.10.
+proc trim_port_clocks {label} {
+    lassign [clock_register_pins] registers macros
+    set block [ord::get_db_block]
+    set gated {}
+    set free {}
+    foreach port {rpt_data* rpt_valid rpt_ready} {
+        foreach name [port_registers $port $registers] {
+            if {[clock_gate_of [$block findInst $name]] ne ""} {
+                dict set gated $name [dict get $registers $name]
+            } else {
+                dict set free $name [dict get $registers $name]
+            }
+        }
+    }
+    if {![dict size $gated] || ![dict size $free]} return
+    set mean [mean_arrival_at [dict values $gated]]
+    dict for {name pin} $free {
+        set chain {}
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        while {[llength $chain] < 3} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match *port_clock_delay* [$driver getName]]} break
+            lappend chain [get_cells [string map {\\[ [ \\] ]} [$driver getName]]]
+            set net [[$driver findITerm A] getNet]
+        }
+        if {![llength $chain]} continue
+        set time [mean_arrival_at [list $pin]]
+        for {set swap 0} {$swap < 4 && abs($time - $mean) > 0.015} {incr swap} {
+            set best ""
+            set best_time $time
+            foreach cell $chain {
+                set master [get_property $cell ref_name]
+                foreach size $::env(CLOCK_TRIM_CELLS) {
+                    if {$size eq $master || [catch {replace_cell $cell $size}]} continue
+                    set trial [mean_arrival_at [list $pin]]
+                    if {abs($trial - $mean) < abs($best_time - $mean)} { set best [list $cell $size]; set best_time $trial }
+                    replace_cell $cell $master
+                }
+            }
+            if {$best eq ""} break
+            replace_cell {*}$best
+            set time $best_time
+        }
+        puts [format "%s: port register %s at %.3f ns against the gated mean %.3f ns" $label $name $time $mean]
+    }
+}
+
+# The worse of a slice's spread and its SRAM offset, each against its trim target
+proc slice_clock_score {pins sram_pins} {
+    set times [lmap pin $pins { mean_arrival_at [list $pin] }]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set offset 0.0
+    foreach pin $sram_pins { set offset [expr {max($offset, abs([mean_arrival_at [list $pin]] - $mean))}] }
+    expr {max($spread / $::env(SLICE_CLOCK_SPREAD_TRIM), $offset / $::env(SRAM_CLOCK_OFFSET_TRIM))}
+}
+
+# the three latest register pins and every SRAM clock pin later than the registers' mean
+proc latest_clock_pins {pins sram_pins} {
+    set times [lsort -real -index 1 [lmap pin $pins { list $pin [mean_arrival_at [list $pin]] }]]
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 1 }]] / [llength $times]}]
+    set latest [lmap item [lrange $times end-2 end] { lindex $item 0 }]
+    foreach pin $sram_pins {
+        if {[mean_arrival_at [list $pin]] > $mean} { lappend latest $pin }
+    }
+    return $latest
+}
+
+# Each slice's spread and SRAM offsets, by the sizes of the clock buffers that drive its latest
+# pins and of their parents. A swap counts by the worse of the two over the whole slice, since a
+# larger buffer loads its parent and delays its siblings. Done on the extracted wires, the swaps
+# made things worse, because the resized buffers' nets were routed again on longer paths (r12b:
+# slice 1 from 1.22 to 1.29 of its target after two rounds), so this runs at global route, ahead
+# of detailed routing.
+proc trim_slice_clocks {label} {
+    lassign [clock_register_pins] registers macros
+    set slices {}
+    set srams {}
+    dict for {name pin} $registers {
+        if {[regexp {^g_slice\[([0-9])\]} [get_full_name $pin] -> slice]} { dict lappend slices $slice $pin }
+    }
+    foreach pin $macros {
+        regexp {^g_slice\[([0-9])\]} [get_full_name $pin] -> slice
+        dict lappend srams $slice $pin
+    }
+    dict for {slice pins} $slices {
+        set score [slice_clock_score $pins [dict get $srams $slice]]
+        puts [format "%s: slice %d clock score %.3f before trimming" $label $slice $score]
+        for {set swap 0} {$swap < 6 && $score > 1.0} {incr swap} {
+            set candidates {}
+            foreach pin [latest_clock_pins $pins [dict get $srams $slice]] {
+                set driver [pin_driver $pin]
+                if {$driver eq ""} continue
+                dict set candidates [get_full_name $driver] $driver
+                set input [get_pins -of_objects $driver -filter "direction == input"]
+                if {[llength $input] != 1} continue
+                set parent [pin_driver $input]
+                if {$parent ne ""} { dict set candidates [get_full_name $parent] $parent }
+            }
+            set best ""
+            set best_score $score
+            foreach cell [dict values $candidates] {
+                set master [get_property $cell ref_name]
+                if {![string match *clkbuf* $master]} continue
+                foreach size $::env(CTS_BUFFERS) {
+                    if {$size eq $master || [catch {replace_cell $cell $size}]} continue
+                    set trial [slice_clock_score $pins [dict get $srams $slice]]
+                    if {$trial < $best_score - 0.005} { set best [list $cell $size]; set best_score $trial }
+                    replace_cell $cell $master
+                }
+            }
+            if {$best eq ""} break
+            replace_cell {*}$best
+            set score $best_score
+            puts [format "%s: slice %d clock trim %s to %s, score %.3f" $label $slice [get_full_name [lindex $best 0]] \
+                [lindex $best 1] $score]
+        }
+    }
+}
