@@ -865,10 +865,22 @@ a subtree of about 1.1 ns that the builder can't fully balance. Copies of those 
 (``-clone_clock_gates``) halved the spread of slice 0 after the tree, but added 1.1 ns of insertion,
 so they are not used.
 
-The report port registers sit together behind four inferred clock gates. Right after the tree is
-built, those gates take their clock from one net, the earliest gate's input, and a port register
-without a gate gets delay cells ahead of its clock pin, so that the port registers differ only by
-their gates' short local subtrees and keep to the 0.1 ns of spread.
+Synthesis splits the gate of a wide enable into gates of 17 registers each. The report port's
+64 data registers and its 64 skid registers came behind eight such gates, placed at their
+registers' centroids along some 600 um of the band, and the tree builder padded the whole tree to
+the deepest of their eight small subtrees. Ahead of the tree, the gates on the report port's paths
+that share their inputs are therefore merged into one per enable (``CLOCK_GATE_MERGE``), which
+took the insertion at ss from 5.40 to 4.83 ns after the tree and from 5.89 to 5.31 ns routed
+(runs ``n50`` and ``n50m``). Merging every such gate in the design gave 5.17 ns after the tree,
+and so it is not used.
+
+After the tree the port registers hang on one gate. The two port registers without a gate
+(``rpt_valid`` and the skid buffer's valid) take their clock from the gate's input net through a
+chain of delay cells that matches the gate and its subtree. On the routed wires the ECO stage
+trims what routing moved: it resizes the last cells of those chains towards the gated registers'
+mean, and resizes the clock buffers above a slice's latest pins where the slice's spread or an
+SRAM's offset comes within 0.08 ns of its budget, judging each swap over the whole slice because a
+larger buffer delays its siblings.
 
 
 Timing budgets

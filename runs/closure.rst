@@ -357,3 +357,66 @@ sign-off uses, 88.7 and no diode. The ECO stage now runs OpenROAD's check on its
 flags a buffer of its own just outside the SRAM's keep-out, so that only a short wire reaches the
 pin. The cause of the difference between the two readings was not found, and it stays a listed
 weakness.
+
+Clock tree of release 1.2
+-------------------------
+
+The retimed RTL on release 1.1's outline and settings (n50) routed with setup +0.178 ns and hold
++0.044 ns, but its tree was no better: 5.40 ns of insertion at ss after the tree and 5.89 ns
+routed. Walking the latest paths showed the report port registers as the latest sinks of the
+whole tree (4.99 to 5.40 ns after the tree). Synthesis gives every 17 registers of one enable a
+clock gate of their own, so the 64 report data registers and the 64 skid registers came behind
+eight gates, each at its registers' centroid along some 600 um of the band, and the builder padded
+the rest of the tree to the deepest of those small subtrees.
+
+The project's own check also read the report port group short. Its walk from a port counted each
+buffer as a level, and placement repair had strung four or five inverters between some ports and
+their registers, so only 28 of the 65 port registers were in the group. The walk now passes
+buffers and inverters freely and stops at clock gates, and a port that reaches no register stops
+the report. The group is now the 64 data registers, ``rpt_valid`` and the skid buffer's valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion after the tree, ss (ns)
+     - Routed, ss (ns)
+     - Finding
+   * - n50
+     - none (release 1.1's flow)
+     - 5.40
+     - 5.89
+     - report ports 0.40 ns apart, slice 1 0.517 ns, an SRAM of slice 1 0.313 ns off
+   * - n50m, gports
+     - gates on the report port's paths merged, eight into two
+     - 4.83
+     - 5.31
+     - report ports 0.108 ns apart after the tree, 0.112 routed (ungated registers early)
+   * - gall
+     - every gate on one enable merged, 639 into the others
+     - 5.17
+     - not routed
+     - slices spread 0.25 to 0.27 ns after the tree
+   * - aall
+     - every gate merged, report arbiter in a compact region
+     - 5.76
+     - not routed
+     - fast insertion 2.23 ns
+   * - o53
+     - 53% outline, arbiter in a strip, gates merged
+     - 6.12
+     - not routed
+     - the whole tree padded to the strip's registers
+
+The merge of the report port's gates is taken (``CLOCK_GATE_MERGE = ports``). The ungated port
+registers now take their clock from the gate's input net behind a chain of delay cells, and the
+ECO stage resizes the last cells of those chains on the extracted wires: on n50m's routed design
+that took the report ports from 0.112 to 0.070 ns apart.
+
+Routed, slice 1 stays the worst. On r12a its latest registers sit behind an inferred gate at
+(1,503, 1,243) um whose leaf lies 435 um north in the band, and its tone store's clock leaf lies
+350 um from its parent; the slice's branch runs from the gate in the band down to y = 987 um and
+back up, which release 1.1's record names as well. The ECO stage now also resizes the buffers
+above a slice's latest pins while the slice's spread or an SRAM's offset is within 0.08 ns of its
+budget, judging each swap over the whole slice.

@@ -354,3 +354,79 @@ for byte (DEF and netlist), and that build is release 1.1 (signoff-6.rst).
      - +0.033
      - 0
      - 0
+
+Release 1.2: outline steps on the retimed RTL
+=============================================
+
+The retimed report path (a two-entry stage per slice beside the arbiter) removed the path that
+crossed the die twice in one cycle, which had cost w53 0.62 ns on the global routes. The outline
+was then stepped up from 50% again. The first trials ran on a branch whose head was ``ec9901a``;
+that branch and its builds were not kept, so the figures below are those recorded when the runs
+were made, and the congestion maps of those runs are gone. Judged as for release 1.1, at global
+route after repair (short gcell edges, setup at ss in ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outline
+     - Setup on the global routes (ns)
+     - Finding
+   * - x50
+     - 50%, free
+     - -0.71, -0.62 after repair
+     - the arbiter and its stages sat in slice 1's channel between tone store and stack
+   * - x53
+     - 53%, free
+     - -1.47
+     - 309 of the 714 nets through that channel were the arbiter's
+   * - x53r
+     - 53%, arbiter in a strip under its pins
+     - +0.003, -1.57 after repair
+     - no short edge; repair put cells into the channel inside each stack and lost 1.6 ns on them
+   * - x53s
+     - 53%, strip and a soft blockage inside each stack
+     - +0.16, +0.12
+     - passes
+   * - x56, x56r, x56s
+     - 56%, free, strip, strip and stack blockage
+     - 1,596 short edges; -3.49; +0.19
+     - passes with both
+   * - x575s
+     - 57.5% (5.95 mm2)
+     - -0.99, -0.19 after repair
+     - passes
+   * - x58s
+     - 58%
+     - -1.38
+     - fails
+
+The full run of x575s (eco-9, then eco-9b with a second split of re-flagged slew nets) met setup
+(+0.348 ns) and hold (+0.032 ns) at ss and ff and routed clean, but broke clock budgets that
+release 1.1 keeps: insertion 6.875 ns at ss and 2.452 ns at ff, slice spreads of 0.650 and 0.529
+ns, an SRAM 0.430 ns off its slice's mean and both port groups over 0.10 ns.
+
+The strip and the stack blockage were written again on this release's flow, as settings that are
+off by default (``REPORT_REGION_DENSITY``, ``STACK_CHANNEL_BLOCKAGE``), and two outlines were run
+with both, each with the clock gate merge of the next section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Result
+   * - o53
+     - 53%, strip of 39 um at 50% density from x = 2,066 to 2,963 um
+     - tree insertion 6.12 ns at ss, 1.3 ns above the 50% outline, as the whole tree was padded to
+       the strip's registers; global route failed: 1,446 nets across an edge of 916 tracks between
+       slice 1's stack and slice 2's tone store, under the strip
+   * - o575
+     - 57.5%, the same strip
+     - global route failed: 18% of the die over capacity, up to 409% near (1,546, 1,615) um in
+       slice 1's upper row; 1,838 nets across an edge of 1,316 tracks
+
+A strip as shallow as the report's cells allow packs them against the band above the upper SRAM
+row, where the slices' report buses and the band's own traffic already meet. The earlier trials'
+strip was built to another depth, which the lost branch no longer shows. The 50% outline,
+6.19 mm2, stays the release outline, and the die area goal stays open.
