@@ -327,6 +327,7 @@ signoff: final synth-ihp power-sources-check
 	$(MAKE) x-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
 	$(MAKE) same-cycle
 	$(MAKE) long-run
+	$(MAKE) report-unit
 	$(MAKE) equivalence
 
 # hand-off views for chip integration
