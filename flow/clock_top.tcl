@@ -9,7 +9,6 @@ set tap_most 900
 set tap_span 700.0
 set tap_least 100
 set gate_loads 24
-set gate_span 800.0
 set foot_taps 4
 
 proc microns {value} { expr {$value / $::dbu} }
@@ -32,15 +31,11 @@ proc net_sinks {net} {
         set inst [$iterm getInst]
         set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
         set weight 1
-        set span 0
         if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-            set gated [[$inst findITerm GCLK] getNet]
-            set weight [expr {[llength [$gated getITerms]] - 1}]
-            set reach [$gated getTermBBox]
-            set span [expr {[microns [$reach dx]] + [microns [$reach dy]]}]
+            set weight [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
         }
         lappend sinks [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                           [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $weight $span]
+                           [microns [expr {([$box yMin] + [$box yMax]) / 2}]] $weight]
     }
     return $sinks
 }
@@ -138,14 +133,14 @@ proc split_sinks {sinks} {
 # upper row is fed by a head beside the source and a buffer halfway along the path down the
 # channel under the source and across; taps below it share a buffer at the channel's foot, four to
 # a buffer, so that a channel carries few clock nets and every tap is three cells below the source.
-# Gates with trees of their own get a tap each, since their registers come later than the rest of
-# a tap by their own tree, and by a different amount for each gate.
+# Gates with trees of their own get taps apart, since their registers come later than the rest of
+# a tap by their own tree.
 proc build_taps {source_inst net prefix} {
     lassign [inst_centre $source_inst] source_x source_y
     set sinks {}
     set large {}
     foreach sink [net_sinks $net] {
-        if {[lindex $sink 3] > $::gate_loads || [lindex $sink 4] > $::gate_span} { lappend large $sink } else { lappend sinks $sink }
+        if {[lindex $sink 3] > $::gate_loads} { lappend large $sink } else { lappend sinks $sink }
     }
     set zones {}
     foreach sink $sinks {
@@ -175,9 +170,9 @@ proc build_taps {source_inst net prefix} {
         }
         dict lappend members $best $sink
     }
-    # gates with trees of their own
+    # gates with trees of their own, on taps of their own by location
     if {[llength $large]} {
-        foreach group [lmap sink $large { list $sink }] {
+        foreach group [split_sinks $large] {
             set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
             set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
             lappend points [list gates {*}[clear_of_macros $mean_x $mean_y]]
@@ -281,12 +276,9 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # leaves
 # The gates under the taps are left out of the list, so that each tap's tree reaches through them
 # and balances their registers against those that the tap drives directly. A gate's own net then
-# gets no buffers, which serves the inferred gates of 17 registers or fewer within a few hundred
-# microns. A gate with more registers, or with registers further apart, gets a tree of its own and
-# sits on a tap of gates only: the merged report port gates drive 64 registers each, and an ingress
-# gate left without a tree reached 1.27 times the slew limit after routing. Listing every gate's net
-# with the gates on the ordinary taps left each subtree unbalanced against its tap, 2 ns of spread
-# in a slice.
+# gets no buffers, which serves the inferred gates of 17 registers or fewer. A gate with more
+# registers gets a tree of its own: the merged report port gates drive 64 registers each. Listing
+# every gate's net instead left each subtree unbalanced against its tap, 2 ns of spread in a slice.
 set gated_nets [lmap gate $large_gates { [driven_net $gate] getName }]
 puts "clock top: [llength $tree_cells] trunk and tap cells, [llength $tap_nets] taps, [llength $gated_nets] gates with trees of their own"
 clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets { $net getName }] $gated_nets [[[$block findBTerm smp_clk] getNet] getName]] \
@@ -328,13 +320,12 @@ set tap_pins {}
 dict for {name point} $balance_points { dict set tap_pins $name [tap_registers [driven_net $point]] }
 set added_cells {}
 set before {}
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     set arrivals {}
     dict for {name pins} $tap_pins { dict set arrivals $name [tap_arrival $pins] }
     if {$round == 0} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
     puts [format "clock top: balance round %d, taps from %.3f to %.3f ns against %.3f ns" $round \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
-    if {$round == 4} break
     set added 0
     dict for {name time} $arrivals {
         # each tap's step as its own cells gave it
@@ -342,9 +333,7 @@ for {set round 0} {$round < 5} {incr round} {
         if {[dict exists $added_cells $name] && [dict get $added_cells $name] > 0} {
             set step [expr {min(0.4, max(0.1, ($time - [dict get $before $name]) / [dict get $added_cells $name]))}]
         }
-        # a cell only where it takes off more than three quarters of a step, since a tap that
-        # overshoots raises the latest arrival, and one left a little early only widens the spread
-        set count [expr {max(0, int(round(($target - $time) / $step - 0.25)))}]
+        set count [expr {max(0, int(round(($target - $time) / $step)))}]
         dict set before $name $time
         dict set added_cells $name $count
         set point [dict get $balance_points $name]

@@ -238,6 +238,73 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.13% VPWR, 1.03% VGND
      - 90,168 synthesized cells, 109,421 placed, 1.17 mm2, 52.2% of the free core, 6.19 mm2 die
+   * - x50 to x58s, eco-9, eco-9b
+     - the retimed RTL on a branch whose head was ec9901a, not kept
+     - trial global routes at 50% to 58% with and without the report strip and the stack blockage;
+       eco-9 and eco-9b full flow at 57.5%
+     - x53s +0.12, x56s +0.19, x575s -0.19 after repair (trials); +0.348 (eco-9b)
+     - not kept
+     - +0.032 (eco-9b)
+     - x56 1,596 short edges; x53s, x56s, x575s none
+     - 0 router (eco-9b); clock budgets failed (insertion 6.875 ns)
+     - 5.95 mm2 die (57.5%)
+   * - n50
+     - ab886e9 with release 1.1's flow
+     - full flow to GDS
+     - +0.178
+     - 0.00
+     - +0.044 (shift, ff)
+     - none
+     - 0 router; insertion 5.89 ns, slice 1 spread 0.517 ns, an SRAM 0.313 ns off, report ports
+       0.397 ns
+     - 6.21 mm2 die
+   * - n50m
+     - ab886e9, report port gates merged (flow not committed as run)
+     - full flow to GDS
+     - +0.296
+     - 0.00
+     - +0.046 (shift, ff)
+     - none
+     - 0 router; insertion 5.31 ns, an SRAM 0.319 ns off, report ports 0.112 ns with the new walk
+     - 6.21 mm2 die
+   * - gall, aall
+     - every clock gate merged (gall), and the arbiter in a compact region (aall)
+     - clock tree only; insertion 5.17 and 5.76 ns at ss against 4.83 (gports); not taken
+     - 0.45, 0.79 (tree)
+     - not kept
+     - 0.15 (tree)
+     - not routed
+     - not routed
+     - n50's placement (gall)
+   * - o53, o575
+     - flow of 4b0b7f5 in progress, strip and stack blockage on
+     - global route failed (1,446 nets across 916 tracks under the strip at 53%; 18% of the die
+       over capacity at 57.5%)
+     - not reached
+     - not reached
+     - not reached
+     - GRT-0116
+     - not routed
+     - 6.07 and 5.95 mm2 die
+   * - r12a, r12b
+     - report port gates merged; slice trims in the ECO's first round (r12a) and in every round
+       (r12b)
+     - full flow to GDS
+     - +0.236
+     - 0.00
+     - +0.048 (r12a), shift, ff
+     - none
+     - 0 router; slice 1 spread 0.566 ns and an SRAM 0.370 ns off (r12a), 0.546 ns (r12b)
+     - 6.21 mm2 die
+   * - r12d
+     - 4b0b7f5 (r12a's tree; slice trims at global route)
+     - full flow to GDS; sign-off placement, antenna, macros, electrical and slack passed
+     - +0.060
+     - 0.00
+     - +0.037 (shift, ff)
+     - none
+     - 0 router; every clock budget met (insertion 5.25 ns ss, 1.92 ns ff)
+     - 89,773 synthesized cells, 4.92 mm2 with the SRAMs, 52.1% of the free core, 6.21 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.

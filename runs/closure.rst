@@ -420,3 +420,93 @@ Routed, slice 1 stays the worst. On r12a its latest registers sit behind an infe
 back up, which release 1.1's record names as well. The ECO stage now also resizes the buffers
 above a slice's latest pins while the slice's spread or an SRAM's offset is within 0.08 ns of its
 budget, judging each swap over the whole slice.
+
+On r12d, whose route stage resizes clock buffers on the global routes (slice 1's score from 1.53
+to 1.03 of its trim target there), every budget held at the routed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - r12a (trims in the ECO)
+     - r12d (trims at global route)
+   * - insertion, ss and ff (5.5, 2.2 ns)
+     - 5.356, 1.955
+     - 5.253, 1.918
+   * - slice spreads, ss (0.50 ns)
+     - 0.332, 0.566, 0.316
+     - 0.302, 0.407, 0.331
+   * - SRAM pins off their slice's mean, ss (0.30 ns)
+     - 0.057, 0.370, 0.107
+     - 0.046, 0.202, 0.129
+   * - ingress and report port spreads, ss (0.10 ns)
+     - 0.062, 0.071
+     - 0.065, 0.068
+
+Designed tree tops
+------------------
+
+A tree top drawn by script (``flow/clock_top.tcl``, ``CLOCK_TOP = designed``) was built three
+times on this release's placement, each judged after the tree, on the trial global route and, for
+C, routed. Its last version, C, is kept in the flow and is off.
+
+* A trunk of clkbuf_16 from the pin to the centre of the band (347 um), four clkbuf_16 heads there
+  to the three slice gates (1,040 um each to slices 0 and 2, 60 um to slice 1) and to a gate of
+  the top-level registers, on met3 and met4 at double width and spacing.
+* Below each gate, taps by zone (band, upper-row channels, between the rows, lower-row channels)
+  of up to 900 registers within 700 um, each three buffers below its gate (clkbuf_8, clkbuf_16,
+  clkbuf_16); the tree builder makes the leaves under the taps, and early taps get delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment (C and D, ss, after the tree)
+     - Levels
+     - Delay (ns)
+   * - pin to the band's centre
+     - 1
+     - 0.33
+   * - centre to slice gate 0, 1, 2
+     - 1
+     - 0.52, 0.26, 0.51
+   * - slice gate
+     - 1
+     - 0.45 to 0.65
+   * - gate to tap
+     - 3
+     - 1.3 to 2.0 before the delay cells
+   * - tap to registers
+     - 3 to 9
+     - 0.7 to 2.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - After the tree, ss / ff (ns)
+     - Trial global route
+     - Routed
+   * - A (NDR on every tap chain)
+     - not kept
+     - 607 / 839 overflowing edges before / after repair
+     - not routed
+   * - C (NDR on the trunk only)
+     - 5.173 / 2.041, every budget met
+     - 189 / 156 overflowing edges, setup -1.00 ns after repair
+     - 6.024 ns after the ECO; slice 1 spread 0.926 ns, report ports 0.312 ns
+   * - D (taps of their own for wide gates)
+     - 5.088 / 1.995, every budget met
+     - 918 / 1,024 overflowing edges
+     - 6.512 ns at the route stage; slice 1 spread 1.458 ns
+   * - stock builder, same files
+     - 4.834 / 1.864
+     - 183 / 211 overflowing edges
+     - 5.356 ns (r12a)
+
+C's routed misses come from an inferred gate of the ingress whose registers spread over about
+550 x 800 um and that had no tree of its own; D gave such gates taps and chains of their own, and
+their 37 extra chains crowded slice 1's channels. Against the tree builder with the merged report
+port gates, each designed top was 0.26 to 0.34 ns slower after the tree and lost 0.14 to 0.30 ns
+of setup. The designed top of the previous round (5.14 ns at the tree at 53%, 0.57 ns better than
+the builder there, with slice 0 spread 0.77 ns) was built before the gate merge. The release keeps
+the tree builder with the merge and the trims.
