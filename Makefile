@@ -231,6 +231,16 @@ $(BUILD)/pictures/%.png: $(BUILD)/%/$(DESIGN_TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$*/$(DESIGN_TOP).def IMAGE=$@ STAGE=$* \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/pictures/$*.log 2>&1
 
+# the top of the clk tree in the final layout, levels below the pin by colour, over the SRAMs
+.PHONY: clock-picture
+clock-picture: $(BUILD)/pictures/clock_tree.png
+
+$(BUILD)/pictures/clock_tree.png: $(FINAL_DIR)/$(DESIGN_TOP).gds flow/clock_picture.py
+	@mkdir -p $(@D)
+	python3 flow/clock_picture.py --def $(FINAL_DIR)/$(DESIGN_TOP).def $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+	    --out $(BUILD)/pictures/clock_tree.svg
+	convert $(BUILD)/pictures/clock_tree.svg -colors 64 $@
+
 # IHP reference synthesis at 8.0 ns against slow_1p08V_125C
 IHP_DIR       = $(BUILD)/ihp/synth
 IHP_SDC       = $(firstword $(wildcard constraints/prd_ihp.sdc constraints/prd_ihp_func.sdc))
