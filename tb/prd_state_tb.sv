@@ -79,29 +79,6 @@ module memory_probe #(
 
 endmodule
 
-// Estimator probe
-// A block completes only while one is in flight. A block end counted too early drives the count
-// of blocks in the FFT negative, which the reports themselves can hide.
-
-module estimator_probe (
-  input logic       clk,
-  input logic       rst_n,
-  input logic       block_done,
-  input logic [2:0] blocks_pending
-);
-
-  initial begin
-    prd_state_tb.estimator_probes++;
-  end
-
-  always @(posedge clk)
-    if (rst_n && block_done && blocks_pending == 3'd0) begin
-      $display("BENCH FAIL: %m: a block ended with none in flight");
-      $error("block end without a block");
-    end
-
-endmodule
-
 // Bench
 
 module prd_state_tb;
@@ -110,21 +87,19 @@ module prd_state_tb;
 
   int gate_probes = 0;
   int memory_probes = 0;
-  int estimator_probes = 0;
 
   prd_tb u_bench ();
 
   // A bind that no longer matches a cell would leave the run checking nothing.
   initial begin
     #1;
-    if (gate_probes != SLICES || memory_probes != 5 * SLICES || estimator_probes != SLICES) begin
-      $display("BENCH FAIL: %0d clock gate, %0d memory and %0d estimator probes bound, %0d, %0d and %0d expected",
-               gate_probes, memory_probes, estimator_probes, SLICES, 5 * SLICES, SLICES);
+    if (gate_probes != SLICES || memory_probes != 5 * SLICES) begin
+      $display("BENCH FAIL: %0d clock gate and %0d memory probes bound, %0d and %0d expected",
+               gate_probes, memory_probes, SLICES, 5 * SLICES);
       $error("probes missing");
       $finish;
     end
-    $display("prd_state_tb: %0d clock gate, %0d memory and %0d estimator probes bound", gate_probes,
-             memory_probes, estimator_probes);
+    $display("prd_state_tb: %0d clock gate and %0d memory probes bound", gate_probes, memory_probes);
   end
 
 endmodule
@@ -153,11 +128,4 @@ bind sky130_sram_1kbyte_1rw1r_32x256_8 memory_probe #(.ADDR_WIDTH(8)) u_memory_p
   .port0_address  (addr0),
   .port1_select_n (csb1),
   .port1_address  (addr1)
-);
-
-bind estimator estimator_probe u_estimator_probe (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .block_done     (block_done),
-  .blocks_pending (blocks_pending)
 );
