@@ -983,6 +983,13 @@ The bench passes on RTL with both memory mappings, and a project script checks t
 comes in the same cycle in both. Short project scripts add a scan shift simulation through each
 chain and a four-state simulation in which no control output is unknown after reset.
 
+Two wrappers of the bench add probes that the ports can't see. One binds to the slice clock gates
+and the memories, and fails a slice clock that runs while its gate is disabled or a memory word
+read after a core reset before it is written again. The other binds to each slice's estimator and
+fails a block end while no block is in flight in the FFT. The report path has a unit bench of
+its own (``make report-unit``), written from the report path section above, which runs six seeds
+of random offers and back-pressure against a reference of every carrier's words in order.
+
 A long run (``make long-run``) is kept out of the twelve bench runs because it simulates 4.2
 million cycles: one carrier at 128 repetitions, which crosses the 40 ms gap and skips the pair
 across it, and one at 64 repetitions, which has no gap. It runs in the four-state simulator in
