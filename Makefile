@@ -281,6 +281,11 @@ x-check:
 same-cycle:
 	bash scripts/same_cycle.sh
 
+# the bench with the estimator probe, on the RTL
+.PHONY: estimator-probe
+estimator-probe:
+	bash scripts/estimator_probe.sh
+
 # the report path's unit bench, several seeds
 .PHONY: report-unit
 report-unit:
@@ -338,6 +343,7 @@ signoff: final synth-ihp power-sources-check
 	$(MAKE) same-cycle
 	$(MAKE) long-run
 	$(MAKE) report-unit
+	$(MAKE) estimator-probe
 	$(MAKE) equivalence
 
 # hand-off views for chip integration

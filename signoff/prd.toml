@@ -91,14 +91,6 @@ top = "prd_state_tb"
 files = ["tb/prd_tb.sv", "tb/prd_state_tb.sv"]
 plusargs = ["+test=clock_stop", "+test=reenable"]
 
-# bench with an estimator probe
-# The top-level bench wrapped, with a probe that fails a block end counted while no block is in
-# flight in the FFT, which the reports can hide (survivor 25 of the retimed RTL's mutant run).
-[[extra_bench]]
-top = "prd_estimator_tb"
-files = ["tb/prd_tb.sv", "tb/prd_estimator_tb.sv"]
-plusargs = ["+test=reenable"]
-
 # coverage
 # The first twiddle multiplier takes W64^(n q) with n < 16 and q < 4, the second W64^(4 n q) with
 # n < 4 and q < 4, so these entries of the shared table are never addressed.
