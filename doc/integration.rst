@@ -2,16 +2,17 @@
 Symira-PRD integration notes
 ==============================
 
-Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,138.58 x
-1,972.00 um, long edge north. It sits between the front end, which drives its sample bus, and the
+Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,143.18 x
+1,974.72 um, long edge north. It sits between the front end, which drives its sample bus, and the
 uplink controller, which takes its reports. The ports and their rules are in the Symira-PRD
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of release 1.1 (``make handoff`` on a clean clone
-of commit e371412, whose layout is eco-8 of commit 1fbed77 byte for byte, recorded with sign-off
-run signoff-7) unless a section names another run; every read-back passed on it. Release
-1.0 (commit 101d25b) had a 3,199.30 x 2,010.08 um outline, so its pins, straps and figures differ.
+Every figure below comes from the hand-off build of release 1.2 (``make handoff`` on a clean clone
+of commit cd15fda, whose layout is run r12d byte for byte, recorded with sign-off run signoff-8)
+unless a section names another run; every read-back passed on it. Release 1.1 (commit e371412)
+had a 3,138.58 x 1,972.00 um outline and release 1.0 (commit 101d25b) one of 3,199.30 x
+2,010.08 um, so their pins, straps and figures differ.
 
 
 Pins
@@ -32,27 +33,27 @@ exact box of each pin.
    * - ``smp_data[0]`` to ``smp_data[127]``
      - 128
      - 39.65
-     - 1,805.59
+     - 1,808.35
    * - ``smp_valid``, ``smp_carrier[1:0]``, ``smp_cfg``, ``smp_frame``
      - 5
-     - 1,819.39
-     - 1,875.05
+     - 1,822.15
+     - 1,877.81
    * - ``smp_clk``, ``smp_rst_n``, ``clk``, ``rst_n``
      - 4
-     - 1,888.85
-     - 1,930.71
+     - 1,891.61
+     - 1,933.47
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``
      - 10
-     - 1,944.51
-     - 2,069.63
+     - 1,947.27
+     - 2,072.85
    * - ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_valid``, ``rpt_ready``
      - 66
-     - 2,083.43
-     - 2,987.33
+     - 2,086.65
+     - 2,991.47
    * - ``scan_out[0]`` to ``scan_out[7]``
      - 8
-     - 3,001.13
-     - 3,098.65
+     - 3,005.73
+     - 3,103.25
 
 The front end's bus should therefore arrive from the west part of the north side and the uplink
 controller's from the east part. Each pin can be reached only on met2 from outside the block,
@@ -67,9 +68,9 @@ Power
 =====
 
 met5 carries only the block's VPWR and VGND straps, running east to west across the whole die,
-3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,942.31 um, 52 in all as the LEF
+3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,945.00 um, 52 in all as the LEF
 read-back counts them. Each strap's last 1.6 um at the west edge and at the east edge is a supply
-pin, so the LEF gives VPWR 48 and VGND 60 pin rectangles. The chip's met5 grid must join every
+pin, so the LEF gives VPWR 48 and VGND 61 pin rectangles. The chip's met5 grid must join every
 strap at both ends, because the block's grid was sized and checked as fed from both ends.
 
 The LEF closes met5 only under the straps. The gaps between them are free, so the chip may route its own met5 power or
@@ -78,8 +79,8 @@ exactly where the LEF obstructs them, which the GDS read-back checks, so nothing
 drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
-with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.1's layout
-(signoff-7) it reads 1.13% (20.4 mV) on VPWR and 1.03% (18.6 mV) on VGND with 199 mW, at slice
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.2's layout
+(signoff-8) it reads 1.14% (20.4 mV) on VPWR and 1.03% (18.5 mV) on VGND with 201 mW, at slice
 1's lower accumulator banks, the farthest point from the north edge. The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
 
 
@@ -119,38 +120,40 @@ registers, which is the reference of the port budgets.
      - Mean (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 5.13
-     - 5.77
-     - 5.32
+     - 4.69
+     - 5.17
+     - 4.85
    * - ss_100C_1v60
      - ``smp_clk``
-     - 5.42
-     - 5.54
-     - 5.51
+     - 4.76
+     - 4.91
+     - 4.87
    * - tt_025C_1v80
      - ``clk``
-     - 2.85
-     - 3.19
-     - 2.95
+     - 2.61
+     - 2.87
+     - 2.69
    * - tt_025C_1v80
      - ``smp_clk``
-     - 2.96
-     - 3.04
-     - 3.02
+     - 2.61
+     - 2.68
+     - 2.67
    * - ff_n40C_1v95
      - ``clk``
+     - 1.73
      - 1.89
-     - 2.09
-     - 1.96
+     - 1.79
    * - ff_n40C_1v95
      - ``smp_clk``
-     - 1.95
-     - 2.01
-     - 2.00
+     - 1.73
+     - 1.78
+     - 1.77
 
 The chip should balance each clock so that it reaches the block's pin earlier than its own
 registers by the mean arrival. The block's port registers are then clocked with the chip's, and
-the budgets below hold as written. Note that the insertion delay grows by a factor of 2.7 from the
+the budgets below hold as written. Release 1.1's tree reached the registers about 0.45 ns later
+at ss (mean 5.32 ns for ``clk``), so a chip balanced for it must be balanced again. Note that the
+insertion delay grows by a factor of 2.7 from the
 fast to the slow corner, which a chip tree of other cells will not follow exactly. The difference
 comes out of the budgets, so the chip should judge it at every corner with the timing models.
 
@@ -185,7 +188,7 @@ its clock at the block's port registers (the mean arrival above), not at the clo
      - 0.0 to 4.0 ns (func), 0.0 to 16.0 ns (shift, both clocks)
 
 For example, at ss_100C_1v60 a ``smp_data`` bit sent at 13.0 ns after the chip's ``smp_clk``
-edge arrives 13.0 + 5.51 = 18.51 ns after the edge at the block's ``smp_clk`` pin, if the chip
+edge arrives 13.0 + 4.87 = 17.87 ns after the edge at the block's ``smp_clk`` pin, if the chip
 balanced as above.
 
 The timing models give the same checks counted from the clock pin. The read-back under a small
@@ -201,17 +204,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 4.281 to 12.177
-     - 4.222 to 34.769
-     - 6.878
+     - 3.908 to 10.872
+     - 4.066 to 34.701
+     - 6.730
    * - tt_025C_1v80
-     - 2.426 to 11.118
-     - 2.342 to 33.365
-     - 3.764
+     - 2.144 to 10.369
+     - 2.244 to 33.299
+     - 3.662
    * - ff_n40C_1v95
-     - 1.641 to 10.671
-     - 1.618 to 32.800
-     - 2.458
+     - 1.442 to 10.157
+     - 1.504 to 32.747
+     - 2.380
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -277,10 +280,10 @@ Scan
 ====
 
 Every flip-flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
-hand-off build each chain holds 2,549 flip-flops (20,392 in all). Where a chain passes from the
+hand-off build each chain holds 2,597 or 2,598 flip-flops (20,779 in all). Where a chain passes from the
 sample clock's tree to the core clock's it holds a lockup latch (``sky130_fd_sc_hd__dlxtn_1``),
-so one tester clock shifts all chains. There are four, ``scan_lockup_2_29``, ``scan_lockup_3_417``,
-``scan_lockup_4_375`` and ``scan_lockup_5_401``.
+so one tester clock shifts all chains. There are four, ``scan_lockup_2_4``, ``scan_lockup_3_432``,
+``scan_lockup_4_573`` and ``scan_lockup_5_213``.
 
 During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
 tester clock. ``test_mode`` opens the slice clock gates and hands the resets to the pins;
@@ -351,5 +354,5 @@ and 10% on the SRAMs' arcs, early and late (without them, the slow model of eco-
 ``clk`` period of 9.34 ns). The SRAM power behind the IR drop figure is an estimate too (5 mW and
 3 mW a macro, all active).
 
-The slow model gives ``clk`` a minimum period of 9.454 ns, from the session's worst setup slack of
-+0.546 ns with the input drivers left out.
+The slow model gives ``clk`` a minimum period of 9.940 ns, from the session's worst setup slack of
++0.060 ns with the input drivers left out.
