@@ -305,6 +305,17 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; every clock budget met (insertion 5.25 ns ss, 1.92 ns ff)
      - 89,773 synthesized cells, 4.92 mm2 with the SRAMs, 52.1% of the free core, 6.21 mm2 die
+   * - r12d, signoff-8, release bar
+     - cd15fda (clean clone; r12d byte for byte)
+     - full flow, GDS; whole sign-off run (SIGNOFF OPEN, die area listed); ``--release``
+       SIGNOFF FAIL on the die area alone, 28 passed; hand-off views
+     - +0.061 (sign-off)
+     - 0.00
+     - +0.037 (shift, ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.14% VPWR, 1.03% VGND; every clock
+       budget met
+     - 89,758 synthesized cells, 1.18 mm2, 52.1% of the free core, 6.21 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -319,7 +330,12 @@ eco-8) are in `floorplan.rst <floorplan.rst>`_ with ``place_r2.png`` and the con
 ``congestion_r2.png``, ``congestion_s49_repaired.png`` and ``congestion_v2_repaired.png``, its
 clock trials and the antenna step in `closure.rst <closure.rst>`_, and the release build's whole
 run signoff-6 in `signoff-6.rst <signoff-6.rst>`_, with ``signoff.csv`` now written by signoff-6.
-``layout.png`` is the routed layout of eco-8 (``make layout-picture``, ``LAYOUT_BY=unit``): each
+``layout.png`` showed the routed layout of eco-8 then (``make layout-picture``, ``LAYOUT_BY=unit``): each
 unit's cells in one colour in every slice, the top-level logic, the SRAMs tinted by slice, the
 pins and the met5 straps. Release 1.1's verdicts, signoff-7 and its release-bar run, with the
 hand-off on the same clean clone, are in `signoff-7.rst <signoff-7.rst>`_.
+Release 1.2's outline steps on the retimed RTL are in `floorplan.rst <floorplan.rst>`_, its tree
+runs (the report port gate merge, the trims, three designed tree tops) in `closure.rst
+<closure.rst>`_, and its verdicts, signoff-8 and the release-bar run, with the hand-off on the same
+clean clone, in `signoff-8.rst <signoff-8.rst>`_. ``layout.png`` is now release 1.2's layout, and
+``clock_tree.png`` the top of its ``clk`` tree (``make clock-picture``).

@@ -93,4 +93,29 @@ Runs stopped before this one
 signoff-8r: the release bar
 ---------------------------
 
-@@RELEASE@@
+``signoff run signoff/prd.toml --release --out build/signoff/prd_release`` on the same clone, right
+after ``make signoff``, ended **SIGNOFF FAIL** on the die area alone, with 28 checks passed, the
+record check among them::
+
+    PASS  gatesim      24 of 24 items passed, 933 s
+    PASS  mutants      2 of 2 items passed, 941 s
+    PASS  drc          3 of 3 items passed, 2160 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 6.2069e+06 (at most 5.96e+06) [open: 6.21 mm2 ...]
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL prd (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+At the release bar three mutants survive every bench of the sign-off: 20 (the slice clock gate's
+test enable inverted), 25 (the estimator's ``block_done`` index compare stuck at 1, caught by
+``make estimator-probe``) and 28 (the correlator's ``r_valid`` not reset). Release 1.1's list was
+20, 28 and 96; no better test for 20 and 28 was written in this round.
+
+Hand-off
+--------
+
+``make handoff`` on the same clone passed every read-back (abstract and models at three corners,
+GDS, obstructions, three SPEFs, supply netlist). Its readback file and the models' figures are the
+same, line for line, as those of a hand-off built earlier from a copy of this build, which the
+integration notes were first written from; only the SPEFs' sizes differ, by one byte each, since
+their headers name the build folder.
+

@@ -9,50 +9,47 @@ and fifteen SRAM macros, at 100 MHz on the slow corner.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 1.1 (run eco-8, commit 1fbed77, built from a clean clone), each
-unit's cells in one colour in every slice and the SRAMs tinted by slice: three slice columns west
-to east, with the tone store beside the symbol buffer and the third accumulator bank in the upper
-row and two accumulator banks in the lower row; all 221 pins on the north edge; met5 power straps
-across the die.
+The routed layout of release 1.2 (run r12d, rebuilt byte for byte by the clean clone of commit
+cd15fda that ran signoff-8), each unit's cells in one colour in every slice and the SRAMs tinted
+by slice: three slice columns west to east, with the tone store beside the symbol buffer and the
+third accumulator bank in the upper row and two accumulator banks in the lower row; all 221 pins
+on the north edge; met5 power straps across the die. The top of its `clk` tree, levels 1 to 9
+below the pin from blue to red with the clock gates as large dots, is `runs/clock_tree.png`.
 
-**The design is not signed off.** Release 1.1 (commit e371412, whose layout is run eco-8 of
-commit 1fbed77) has both verdicts, from a clean clone with `build/` empty (runs/signoff-7.rst).
-The whole run signoff-7 (`make signoff SIGNOFF_ARGS=--record`) ended SIGNOFF OPEN: 28 checks
-passed, among them DRC, LVS, IR drop, gatesim, equivalence, antenna, electrical and slack, and the
-die-area goal is open (listed). The release-bar run (`signoff run signoff/prd.toml --release`)
-ended SIGNOFF FAIL on the die area alone, with 29 checks passed. The project's own checks in the
-same `make signoff` call left two listed items open, the starting utilization and the clock
-insertion. Each open item is in `signoff/pending` with its figure.
-
-The work toward release 1.2 (a retimed report path in the RTL, denser outlines and a designed
-clock tree top) is on the branch `release-1.2-wip` and not on main, because no setting of it yet
-keeps every clock budget that release 1.1 keeps (see "Toward release 1.2" below).
+**The design is not signed off.** Release 1.2 is commit cd15fda. On a clean clone of it, with
+`build/` empty, `make signoff SIGNOFF_ARGS=--record` ran signoff-8, which rebuilt run r12d byte
+for byte and ended SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop, gatesim,
+equivalence, antenna, electrical and slack, and the die-area goal is open (listed). The
+release-bar run (`signoff run signoff/prd.toml --release`) ended SIGNOFF FAIL on the die area
+alone, with 28 checks passed. The project's own checks in the same `make signoff` call all passed
+but the floorplan check, which ended OPEN on the listed starting utilization; every clock budget
+now passes. Each open item is in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Every figure is release 1.1's and comes from signoff-7 and the project's checks in the same
-`make signoff` call, on the clean clone of commit e371412 (runs/signoff-7.rst), unless the row
-names another run. Slack and
-power figures rest on the SRAMs' typical-only view and are estimates.
+Every figure is release 1.2's and comes from signoff-8 and the project's checks in the same
+`make signoff` call, on the clean clone of commit cd15fda (runs/signoff-8.rst), unless the row
+names another run. Slack and power figures rest on the SRAMs' typical-only view and are
+estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup +0.548 ns at ss (func), every mode and corner met | met |
-| Hold | no negative slack, ss to ff | +0.033 ns worst (shift, ff) | met |
-| Size | about 86,000 cells, 15 SRAMs | 90,168 synthesized cells (109,421 placed), 15 SRAMs | met |
-| Outline | 1.6:1, long edge north, at most 5.96 mm2 (the specification's goal) | 3,138.6 x 1,972.0 um, 6.19 mm2 (release 1.0: 6.43 mm2) | open (listed) |
-| Starting utilization | 56%, whole core and each region | 52.2% after placement, band 57.4%, columns 50.1 to 52.2%; at 51% to 56% no arrangement routed with timing (runs/floorplan.rst) | open (listed) |
+| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup +0.061 ns at ss (func), every mode and corner met; the worst path is inside the report arbiter | met |
+| Hold | no negative slack, ss to ff | +0.037 ns worst (shift, ff) | met |
+| Size | about 86,000 cells, 15 SRAMs | 89,758 synthesized cells, 15 SRAMs | met |
+| Outline | 1.6:1, long edge north, at most 5.96 mm2 (the specification's goal) | 3,143.2 x 1,974.7 um, 6.21 mm2 (release 1.1: 6.19, release 1.0: 6.43) | open (listed) |
+| Starting utilization | 56%, whole core and each region | 52.1% after placement; at 51% to 58% no arrangement kept routing, timing and the clock budgets together (runs/floorplan.rst) | open (listed) |
 | Pins | every interface on the north edge, in order | 221 pins on the north edge in the pin-order file's order | met |
-| Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations; DRC and LVS clean (0 markers) | met |
-| Static IR drop | 3% per rail | 1.13% (20.4 mV) on VPWR and 1.03% (18.6 mV) on VGND, at slice 1's lower accumulator banks (an estimate: the SRAMs' power is their typical view's) | met |
-| Power | reported | 199.3 mW on the workload at tt (SRAMs 135.9 mW, an estimate) | reported |
-| Report latency | at most 4,000 cycles | 3,739 cycles | met |
+| Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations; DRC and LVS clean | met |
+| Static IR drop | 3% per rail | 1.14% (20.4 mV) on VPWR and 1.03% (18.5 mV) on VGND, at slice 1's lower accumulator banks (an estimate: the SRAMs' power is their typical view's) | met |
+| Power | reported | 200.6 mW on the workload at tt (an estimate) | reported |
+| Report latency | at most 4,000 cycles | 3,740 cycles (3,742 with the IHP mapping) | met |
 | Lost beats | 0 at full rate | 0 | met |
-| Scan | full scan, eight chains | 8 chains of 2,549 flip-flops with four lockup latches; shift simulation passes; the netlist keeps the RTL's function with `scan_en` low | met |
-| Antennas | no violation | none in the sign-off's reading; the ECO stage now checks with the sign-off's reading too | met |
-| Slew | Liberty's and 1.0 ns | no pin over the limit in the sign-off's reading (worst at 0.80 of its limit in the flow's reading with the sign-off's timer) | met |
-| Clock tree budgets | specification's clocking section | insertion 5.92 ns at ss (budget 5.5); slice spreads 0.34 to 0.49 ns (0.50), SRAM pins within 0.20 ns (0.30), report port spread 0.081 ns (0.10), 2.14 ns at ff (2.2) | insertion open (listed), rest met |
-| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 105,602 cells, 3.79 mm2, no unmapped instance; worst slack -1.67 ns at the slow corner (ideal clocks, no repair) on a clk register-to-register path in the FFT twiddle multiplier. By group: clk to clk -1.67, clock gate enables -0.30 (17 gates of the estimator on one gate of fanout 17), inputs +1.39, outputs +2.31, reset recovery +3.09, crossings +6.77 and +6.95, smp_clk +26.0 | met (no unmapped instance); the slacks are reported, not targets, and say that the reference's logic does not meet 8.0 ns before layout repair |
+| Scan | full scan, eight chains | 8 chains of 2,597 or 2,598 flip-flops with four lockup latches; shift simulation passes | met |
+| Antennas | no violation | none in the sign-off's reading | met |
+| Slew | Liberty's and 1.0 ns | no pin over the limit in the sign-off's reading (worst at 0.83 of its limit in the flow's reading with the sign-off's timer) | met |
+| Clock tree budgets | specification's clocking section | insertion 5.253 ns at ss (5.5) and 1.918 ns at ff (2.2); slice spreads 0.302, 0.407, 0.331 ns (0.50); SRAM pins within 0.202 ns (0.30); port spreads 0.065 and 0.068 ns (0.10) | met |
+| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 106,526 cells, no unmapped instance; worst slack -1.78 ns at the slow corner (ideal clocks, no repair) in the FFT twiddle multiplier | met (no unmapped instance); the slack is reported, not a target |
 | Both memory mappings | every report in the same cycle | all 12 runs pass on both mappings | met |
 
 ## Status
@@ -60,101 +57,89 @@ power figures rest on the SRAMs' typical-only view and are estimates.
 Closed:
 
 - The full-size RTL of every unit and both memory mappings. RTL freeze holds from commit
-  8747955; two later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
-  failing bench run). Release 1.1 changes no RTL.
-- The reference model and twelve bench runs, plus a bench with probes on the clock gates and
-  memories; coverage and mutants as in the sign-off (lines 98.2%, branches 95.9%; mutants 30 of
-  30 with the bench with probes, 28 of 30 (93.3%) by the design's own bench, 95.0% in control
-  logic). Every bench run passes on the final netlist too (gatesim, signoff-7).
+  8747955; three later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
+  failing bench run; ab886e9, the report path's retiming, from the w53 timing report).
+- The retimed report path (ab886e9): a two-entry stage per slice beside the arbiter, so that no
+  path runs from one slice's report FIFO to another's in one cycle. The locked bench passes
+  unchanged on both mappings (3,740 and 3,742 cycles of report latency, 0 lost beats), the
+  same-cycle comparison, the long run, equivalence and the IHP reference synthesis pass on it, and
+  the report path's unit bench (`make report-unit`, in CI) failed on 31 of 32 mutated arbiters;
+  the one left is equivalent.
+- The reference model and twelve bench runs, a bench with probes on the clock gates and
+  memories, and, new in this release, a bench with a probe on the estimator's count of blocks in
+  flight (`tb/prd_estimator_tb.sv`, `make estimator-probe`, in CI and in `make signoff`), which
+  fails on the one mutant of the retimed RTL that the sign-off's benches miss (mutant 25).
+  Coverage: lines 98.2%, branches 95.8%; mutants pass in the sign-off, with survivor 25 left to
+  `make estimator-probe` (the mutant run reads the RTL flattened, where the probe's bind matches
+  nothing). At the release bar mutants 20, 25 and 28 survive every bench of
+  the sign-off (runs/signoff-8.rst); no better test for 20 and 28 was written in this round.
 - The flow from synthesis through placement, clock tree, routing, a scripted ECO stage and the
-  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (eco-8, signoff-6 and
-  signoff-7), with its slew and antennas read as the sign-off reads them.
-- Release 1.1's outline: 6.19 mm2 against release 1.0's 6.43, with the channels between each
-  tone store and its stack widened for the buses that they carry (specification, floorplan
-  section). Setup +0.548 ns and hold +0.033 ns at sign-off.
-- Release 1.1's IR drop, 1.13% and 1.03% against 3% (signoff-7).
-- The hand-off views (`make handoff`), each read back, built on release 1.1's clean clone: the
-  LEF and the timing models under a small top that instantiates the block, the GDS in KLayout
-  against the LEF and the netlist, the GDS's metal against the LEF's obstructions, the supply
-  netlist against the plain one and in the simulator with the kit's power-pin models, and each
-  SPEF with the netlist in the timer (doc/integration.rst, runs/signoff-7.rst).
-- The IHP reference's slack by path group (table above).
+  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (r12d and signoff-8).
+- Every clock tree budget of the specification, at the routed design (`make clock-budgets`):
+  insertion 5.25 ns at ss (release 1.1: 5.92) and 1.92 ns at ff. Merging the report port's
+  inferred clock gates ahead of the tree took 0.57 ns off the whole tree, and clock buffers are
+  resized on the global routes where a slice's spread or an SRAM's offset nears its budget
+  (runs/closure.rst).
+- The hand-off views (`make handoff`), each read back, built on release 1.2's clean clone
+  (doc/integration.rst, runs/signoff-8.rst).
+- The ECO stage's length limit on detoured nets goes through `tools/pnr_hooks.tcl`, so `flow/`
+  keeps to OpenROAD's commands.
 
 Open, each listed in `signoff/pending` with its cause:
 
-- The die area (6.19 against 5.96 mm2) and the 56% starting utilization (52.2%) of release 1.1.
-  On the branch `release-1.2-wip`, with the retimed report path, outlines up to 57.5% (5.95 mm2)
-  route globally with no short gcell edge and within 0.5 ns of setup, and one was routed in full,
-  but each new outline broke clock budgets that release 1.1 keeps.
-- The clock insertion budget: 5.92 ns at ss against 5.5 on release 1.1
-  (`clock_budgets.insertion_slow`, read by `make clock-budgets`). On the branch, a tree whose top
-  is designed reached 5.14 ns at the tree against 5.71 for the tree builder alone on the same
-  placement, but with slice 0 spread over 0.77 ns, and it has not been routed. The sign-off's own
-  clock checks pass.
+- The die area: 6.21 mm2 against 5.96 (release 1.1: 6.19; the retimed RTL's cells grew the
+  outline built from 50%), and the 56% starting utilization (52.1%). The outlines from 51% to 58%
+  were tried again on the retimed RTL (runs/floorplan.rst): at 57.5% (5.95 mm2) a layout met
+  setup, hold and routing on a branch that was not kept, but broke the clock budgets; on this
+  release's flow the report arbiter's strip overflowed global routing at 53% and 57.5%.
 
 Open, and not a sign-off item:
 
-- Mutants 20 (the slice clock gate's test enable inverted), 28 (the correlator's `r_valid` not
-  reset) and 96 (the FFT's `out_valid` not reset) survive the design's own bench; the bench with
-  probes catches all three. No better test for them was written in this round.
-- The delay cell ahead of `rpt_valid`'s clock pin is of one type, so it can leave that register
-  up to about half a cell's delay from the other report port registers.
+- Setup closes with +0.061 ns at ss, against +0.548 on release 1.1. The worst path runs inside
+  the report arbiter, from a stage's count through the round-robin grant and the word select into
+  a port register; it was not worked on in this round.
+- Mutant 25 (the estimator's `block_done` with its index compare stuck at 1) survives the
+  sign-off's benches; only `make estimator-probe` catches it, outside the sign-off's mutant run.
+- Two clean-clone runs before the release one were stopped or failed on the project's own
+  mistakes: 47464f8 changed a locked bench file, and 77c1607 put the estimator probe into the
+  sign-off's benches, where the mutant run could not bind it (runs/signoff-8.rst).
+- The records of the first outline trials on the retimed RTL (x50 to x58s, eco-9) keep only their
+  figures: the branch that held them was not kept, so they can't be rebuilt.
+- A designed clock tree top (`CLOCK_TOP = designed`, three versions) met every budget after the
+  tree but was 0.26 to 0.34 ns slower than the tree builder with the merged gates, and its best
+  version missed slice 1's spread once routed (0.926 ns); it stays in the flow, off.
 - The layout tool's antenna check and OpenROAD's, which the sign-off runs, read nets into the
   SRAM inputs differently (a diode counted, a third of the met4 area); the ECO stage runs both, and
   the cause was not found.
-- The rtl check of the sign-off rests 1,346 of 62,117 compare points on 20,000 random cycles, not
-  on a proof, and its DRC does not check density (signoff-7's notes).
-- The ECO stage calls the router's own length limit (`set_net_routing`) directly from
-  `flow/eco.tcl`, outside `tools/`; the branch wraps it in `tools/pnr_hooks.tcl`.
-- CI took 36 minutes on e371412, against an aim of 30. The flow took 31 minutes on signoff-7's
-  clone, most of it in the ECO stage.
+- The rtl check of the sign-off rests 1,344 of 63,278 compare points on 20,000 random cycles,
+  not on a proof, and its DRC does not check density (signoff-8's notes).
+- CI took 47 minutes on c828dbe, against an aim of 30; the flow took 16 minutes on this
+  release's clone.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e371412: the layout of commit 1fbed77 (run eco-8) with the IR feed points
-of commit b80ce22. On a clean clone of it, with `build/` empty, in one session:
+Release 1.2 is commit cd15fda: the retimed RTL (ab886e9), the merged report port gates and the
+clock trims (4b0b7f5), and the estimator probe's bench (cd15fda), on the 50% outline. On a
+clean clone of it, with `build/` empty, in one session:
 
-- `make signoff SIGNOFF_ARGS=--record` rebuilt eco-8 byte for byte (the DEF and netlist digests
-  equal the working folder's and signoff-6's; the GDS differs only in its date fields) and ran
-  signoff-7, which rewrote `runs/signoff.csv` with the same figures and ended SIGNOFF OPEN, with
-  the die area open. Every project check ran in the same call: the IHP configuration's lock,
-  design, bench and size passed; the floorplan check (52.2%) and the clock budgets (insertion
-  5.915 ns) ended OPEN on their listed rows; scan shift, the four-state check, the same-cycle
-  comparison, the long run and equivalence passed. None was run by hand.
-- `signoff run signoff/prd.toml --release` ended SIGNOFF FAIL on the die area alone.
+- `make signoff SIGNOFF_ARGS=--record` rebuilt run r12d byte for byte (the final DEF and
+  netlist digests equal r12d's) and ran signoff-8, which rewrote `runs/signoff.csv` and ended
+  SIGNOFF OPEN, with the die area open. Every project check ran in the same call: the IHP
+  configuration's design, bench and size passed; the floorplan check (52.1%) ended OPEN on its
+  listed row; the clock budgets, scan shift, the four-state check, the same-cycle comparison, the
+  long run, the report path's unit bench, the estimator probe bench and equivalence passed. None
+  was run by hand.
+- `signoff run signoff/prd.toml --release` ended SIGNOFF FAIL on the die area alone, with 28
+  checks passed.
 - `make handoff` passed every read-back.
 
-Release 1.0 is commit 101d25b (runs/signoff-5.rst): 3,199 x 2,010 um, SIGNOFF OPEN on the die
-area alone. A checkout of it rebuilds that release with `make signoff`, as its clean clone did
-then; its files are unchanged, and this round did not rebuild it.
+Two clean-clone runs before it, of 47464f8 and 77c1607, were stopped or failed on the project's
+own mistakes, and are recorded in runs/signoff-8.rst.
 
-## Toward release 1.2
-
-The branch `release-1.2-wip` holds the work toward release 1.2 that is not yet a release; its
-README and its records (runs/floorplan.rst, runs/closure.rst) give the figures. Every setting it
-adds is off by default, and nothing there is signed off.
-
-- The report path is retimed in the RTL (commits b6e2ae8 and 6431b34, with the reason in each):
-  a two-entry ring per slice beside the arbiter, so no path runs from one slice's report FIFO to
-  another's in one cycle. The locked bench passes unchanged on both mappings (3,740 cycles against
-  3,739, 0 lost beats), and a unit bench of the report path (`make report-unit`) failed on 14 of
-  14 mutated copies of the arbiter.
-- Outlines stepped from 50% on the new RTL: the report arbiter in a strip
-  under its pins (`REPORT_REGION_DENSITY`) and soft blockages over the stacks' channels
-  (`STACK_CHANNEL_BLOCKAGE`) took outlines up to 57.5% (5.95 mm2) through the trial global route
-  with no short gcell edge and within 0.5 ns of setup. The full run at 57.5% (eco-9, with the ECO
-  stage's second split of detoured nets in eco-9b) met setup (+0.348 ns), hold (+0.032 ns), slew
-  and routing, but broke clock budgets: insertion 6.875 ns at ss and 2.452 ns at ff, slices 1 and
-  2 spread 0.650 and 0.529 ns, slice 1's SRAM pins 0.430 ns off, port spreads 0.110 and 0.145 ns.
-  At 50% with the strip (x50r) the report port registers spread 0.490 ns. At 50% without either,
-  the ECO stage stopped on a placement legality failure (DPL-0033).
-- A designed clock tree top (`CLOCK_TOP = designed`): 5.14 ns at the tree
-  against 5.71 ns for the tree builder alone, with slice 0 spread over 0.77 ns; not routed.
-- The ECO stage's call of the router's own length limit goes through `tools/pnr_hooks.tcl`, and
-  the stage splits a net once more when it stays over the slew limit after its length limit.
-
-What stays to do: a clock tree that keeps every budget on a denser outline, the ECO failure at
-50%, and then the whole runs of release 1.2 on a clean clone.
+Release 1.1 is commit e371412 (runs/signoff-7.rst): 3,138.6 x 1,972.0 um, SIGNOFF OPEN on the
+die area alone, with the clock insertion (5.92 ns) listed. Release 1.0 is commit 101d25b
+(runs/signoff-5.rst). A checkout of either rebuilds that release with `make signoff`; their files
+are unchanged, and this round did not rebuild them.
 
 ## Layout of the repository
 
@@ -187,6 +172,6 @@ a cache folder.
 
 `make ci` is the test command: the model's self-test, the regeneration of the cases, the sign-off
 function checks (bench, coverage, mutants) for both kits, the same-cycle comparison, the
-four-state check, the long run, the flow at full size through the GDS, the early sign-off run on
+four-state check, the long run, the report path's unit bench, the estimator probe bench, the flow at full size through the GDS, the early sign-off run on
 the placed design, the floorplan check, the scan shift and four-state checks on the final netlist,
 the equivalence proof, and the sign-off layout and timing checks.
