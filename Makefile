@@ -78,7 +78,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 PLACE_DIR    = $(BUILD)/place
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) tools/tools.mk \
                flow/place.tcl flow/scan.tcl flow/regions.tcl
-PLACE_KEY    = $(REGION_PLAN) $(REPORT_REGION_DENSITY) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
+PLACE_KEY    = $(REGION_PLAN) $(REPORT_REGION_DENSITY) $(REPORT_STAGES) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
                $(PLACE_SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_BUFFER_CELL) $(SCAN_TREE_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(RC_SETTINGS) $(THREADS)
 
@@ -98,7 +98,7 @@ place: $(PLACE_DIR)/$(DESIGN_TOP).odb
 CTS_DIR    = $(BUILD)/cts
 CTS_INPUTS = $(PLACE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) tools/tools.mk \
              flow/cts.tcl flow/clock_report.tcl $(if $(filter designed,$(CLOCK_TOP)),flow/clock_top.tcl)
-CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_GATE_MERGE) $(filter designed,$(CLOCK_TOP)) \
+CTS_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(CLOCK_GATE_MERGE) $(REPORT_CLOCK_TAP) $(filter designed,$(CLOCK_TOP)) \
              $(CLOCK_BALANCE_CELL) $(CLOCK_BALANCE_STEP) $(CLOCK_TRIM_CELLS) $(PORT_BUFFER_CELL) \
              $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DELAY_CELLS) $(THREADS)
 
@@ -291,6 +291,11 @@ estimator-probe:
 report-unit:
 	bash scripts/report_unit.sh
 
+# the report path's unit bench on mutated copies of the report arbiter, each of which must fail it
+.PHONY: report-mutants
+report-mutants:
+	python3 scripts/report_mutants.py
+
 # 128 repetitions across the 40 ms gap, with a 64-repetition carrier beside it
 .PHONY: long-run
 long-run:
@@ -343,6 +348,7 @@ signoff: final synth-ihp power-sources-check
 	$(MAKE) same-cycle
 	$(MAKE) long-run
 	$(MAKE) report-unit
+	$(MAKE) report-mutants
 	$(MAKE) estimator-probe
 	$(MAKE) equivalence
 

@@ -364,7 +364,7 @@ Report path
 -----------
 
 Each slice has a report FIFO of four 62-bit entries in its own column, and a two-entry stage in
-``prd_report`` beside the arbiter. The stage takes the FIFO's head in every cycle in which both
+``prd_report``. The stage takes the FIFO's head in every cycle in which both
 are valid and the stage's ready register is set. That register is set at a clock edge only when
 the stage holds at most one word after the edge, so the stage has room for a word in the next
 cycle whatever the arbiter does. The FIFO therefore sees its pop one cycle after the stage's
@@ -373,10 +373,20 @@ pops.
 
 ``prd_report`` grants the stages that hold a word in round-robin order (after slice s, the search
 starts at s + 1), pops the granted stage, adds the carrier bits and loads a two-entry skid buffer.
-The grant reads only the stages' counts and the last grant, all registers beside the arbiter, so
-no path runs from one slice's FIFO to another's in one cycle, and every path into or out of a
-slice's column starts or ends at a register. No multicycle or false path is needed. ``rpt_valid``
-and ``rpt_data`` come straight from registers, and ``rpt_ready`` only drives register enables.
+The search for a cycle runs one cycle ahead, on the counts that the stages will hold and the
+pointer that the arbiter will hold after the coming edge. Its result is registered as the grant
+and, in each stage, as one select line per entry, so the word that goes to the skid buffer and the
+port is a one-hot AND-OR of the six entries and the carrier bits come from a register. Because the
+search sees exactly the state that a search in the same cycle would see, the order of grants is
+that of a search on the present counts. An assertion in ``prd_report`` compares the registered
+grant with such a search in every cycle, and two more check each stage's select lines against the
+grant and its read pointer.
+
+The search reads a stage's next count, which depends on the word its FIFO offers in the same
+cycle, so a path runs from each FIFO's head to the select registers of every stage. No path runs
+from one slice's FIFO to another's in one cycle, and every path into or out of a slice's column
+starts or ends at a register. No multicycle or false path is needed. ``rpt_valid`` and
+``rpt_data`` come straight from registers, and ``rpt_ready`` only drives register enables.
 
 Each slice's reports pass through its FIFO and its stage in order, and the arbiter takes each
 stage's words in order, so the reports of each carrier keep their order. A slice counts as

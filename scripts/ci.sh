@@ -54,6 +54,7 @@ step same_cycle make same-cycle
 step x_check make x-check
 step long_run make long-run
 step report_unit make report-unit
+step report_mutants make report-mutants
 step estimator_probe make estimator-probe
 step synth_ihp make synth-ihp
 signoff_step function_prd_ihp signoff/prd_ihp.toml --only lock,design,bench,size --out build/signoff/ci_function_prd_ihp

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Runs the report path unit testbench for several seeds in the four-state simulator.
 #
-# Seen to fail, exit 1, on 31 of 32 mutated copies of prd_report (round-robin order, carrier field,
-# stage fill and ready, skid buffer, resets). The one left swaps two skid buffer branches that
-# can never both be taken. A SIM_RUN of 'true', which prints no PASS line, fails as well.
+# Seen to fail, exit 1, on every mutated copy of prd_report in tests/cases/report_mutants but the
+# one listed as equivalent (make report-mutants). A SIM_RUN of 'true', which prints no PASS line,
+# fails as well.
 set -euo pipefail
 repo=$(cd "$(dirname "$0")/.." && pwd)
 
