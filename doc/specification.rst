@@ -996,9 +996,16 @@ chain and a four-state simulation in which no control output is unknown after re
 Two wrappers of the bench add probes that the ports can't see. One binds to the slice clock gates
 and the memories, and fails a slice clock that runs while its gate is disabled or a memory word
 read after a core reset before it is written again. The other binds to each slice's estimator and
-fails a block end while no block is in flight in the FFT. The report path has a unit bench of
-its own (``make report-unit``), written from the report path section above, which runs six seeds
-of random offers and back-pressure against a reference of every carrier's words in order.
+fails a block end while no block is in flight in the FFT. Two more benches of their own bind to
+the kit's cells as well. ``prd_clock_gate_tb`` counts the pulses behind each slice clock gate: none
+may come in ``func`` while the slices are unconfigured, and every slice clock must pulse at each
+tester edge in scan shift. ``prd_reset_tb`` asserts the core reset at four points of a correlation
+pass and once while reports are queued, and fails if a memory is selected before the next occasion
+start, or if ``rpt_valid`` rises after a reset before any new occasion. The report path has a unit
+bench of its own (``make report-unit``), written from the report path section above, which runs
+six seeds of random offers and back-pressure against a reference of every carrier's words in
+order, and ``make report-mutants`` runs it on mutated copies of the arbiter, each of which must
+fail it.
 
 A long run (``make long-run``) is kept out of the twelve bench runs because it simulates 4.2
 million cycles: one carrier at 128 repetitions, which crosses the 40 ms gap and skips the pair

@@ -91,6 +91,19 @@ top = "prd_state_tb"
 files = ["tb/prd_tb.sv", "tb/prd_state_tb.sv"]
 plusargs = ["+test=clock_stop", "+test=reenable"]
 
+# Probes on the slice clock gates: no slice clock pulses in func while the slices are unconfigured,
+# and every slice clock pulses in shift.
+[[extra_bench]]
+top = "prd_clock_gate_tb"
+files = ["tb/prd_clock_gate_tb.sv"]
+
+# Probes on the memories: none is selected between a core reset in mid-occasion and the next
+# occasion start, and nothing from before the reset is reported.
+[[extra_bench]]
+top = "prd_reset_tb"
+files = ["tb/prd_reset_tb.sv"]
+plusargs = ["+carrier=0", "+carrier=1", "+carrier=2"]
+
 # coverage
 # The first twiddle multiplier takes W64^(n q) with n < 16 and q < 4, the second W64^(4 n q) with
 # n < 4 and q < 4, so these entries of the shared table are never addressed.
