@@ -279,6 +279,52 @@ proc merge_clock_gates {patterns} {
 
 merge_clock_gates {rpt_data* rpt_valid rpt_ready}
 
+# With the report arbiter in its strip under the pins, the tree builder took its registers as
+# direct sinks of the top of the tree, clustered them with the slice gates and padded the whole
+# tree to them (o53: 6.12 ns at ss against 4.83 on the 50% outline). A buffer at their centroid
+# gives them a branch of their own, which the builder balances as one sink, like a clock gate.
+if {$::env(REPORT_CLOCK_TAP)} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set root [[$block findBTerm clk] getNet]
+    set items {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match u_report/* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend items [list [get_pins "[string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]"] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {![llength $items]} { error "cts: no report arbiter register on the clk net" }
+    # The arbiter's cells may lie in several places (a stage beside each slice's FIFO), so pins
+    # within 150 um of a cluster's first pin share a tap, and each cluster gets its own.
+    set clusters {}
+    foreach item [lsort -real -index 1 $items] {
+        lassign $item pin x y
+        set found -1
+        set index 0
+        foreach cluster $clusters {
+            lassign [lindex $cluster 0] first first_x first_y
+            if {abs($x - $first_x) < 150.0 && abs($y - $first_y) < 150.0} { set found $index; break }
+            incr index
+        }
+        if {$found < 0} {
+            lappend clusters [list $item]
+        } else {
+            lset clusters $found [concat [lindex $clusters $found] [list $item]]
+        }
+    }
+    foreach cluster $clusters {
+        set pins [lmap item $cluster {lindex $item 0}]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
+        insert_buffer -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) -location [list $x $y] \
+            -buffer_name report_clock_tap -net_name report_clock
+        puts [format "cts: %d report arbiter clock pins on a tap at (%.0f, %.0f) um" [llength $pins] $x $y]
+    }
+}
+
 # clock trees of clk and smp_clk
 # The SRAM clock pins are sinks of the slice trees like any register, so that the half-cycle read
 # path sees the same insertion delay at the macro and at its capture register.

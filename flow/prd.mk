@@ -111,6 +111,11 @@ ANCHOR_AT         =
 REGION_UTILIZATION_MAX = 0.62
 # the report arbiter in a strip under its pins at this density (0: free)
 REPORT_REGION_DENSITY = 0
+# The report arbiter's cells in that strip (strip); the stages each beside its slice's report FIFO
+# with the grant and select in the strip (slices) or below the pins' middle (port); or the stages,
+# grant and select together below the pins' middle (below), where only the port registers stay
+# in the strip in the last two.
+REPORT_STAGES     = strip
 # slice clock gates in the north band above their columns (band), or at their sinks' centroid
 SLICE_GATE_PLACE  = band
 # inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
@@ -127,6 +132,9 @@ CTS_MAX_SKEW      = 0.15
 # all of them (all). With the report port's eight gates merged into two, the tree's insertion at
 # ss fell from 5.40 to 4.83 ns (n50, gports); with all of them merged it was 5.17 ns (gall).
 CLOCK_GATE_MERGE  = ports
+# The report arbiter's registers and gates on a clock buffer of their own, placed at their centroid,
+# which the tree builder treats as one sink of the top of the tree (1), or as direct sinks (0)
+REPORT_CLOCK_TAP  = 0
 # top of the clk tree from the tree builder (stock) or from flow/clock_top.tcl (designed)
 CLOCK_TOP         = stock
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2

@@ -414,10 +414,12 @@ proc create_anchored_regions {units density} {
     }
 }
 
-# A strip along the north edge under the report pins for the report arbiter and its stages. Free,
-# the placer put the arbiter into slice 1's channel between its tone store and its stack, where
-# its nets took 309 of the 714 that crossed the channel (x56). The strip is as deep as the
-# arbiter's cells need at the given density.
+# A strip along the north edge under the report pins for the report arbiter. Free, the placer put
+# the arbiter into slice 1's channel between its tone store and its stack, where its nets took 309
+# of the 714 that crossed the channel (x56). The strip is as deep as its cells need at the given
+# density. With REPORT_STAGES at "slices", each slice's stage leaves the strip for a compact region
+# centred on its slice's report FIFO, and only the grant, the skid buffer and the port registers
+# stay under the pins.
 proc create_report_region {density} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -429,14 +431,63 @@ proc create_report_region {density} {
         lappend obstacles [list [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box yMin]) / $dbu - $halo}] \
                                 [expr {double([$box xMax]) / $dbu + $halo}] [expr {double([$box yMax]) / $dbu + $halo}]]
     }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend obstacles [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
     set members {}
+    set stages {}
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         if {[lindex [instance_unit [$inst getName]] 1] ne "u_report"} continue
+        if {$::env(REPORT_STAGES) ne "strip" && [set slice [report_stage_of $inst]] ne ""} {
+            dict lappend stages $slice $inst
+            continue
+        }
         lappend members $inst
+    }
+    # With REPORT_STAGES at "port", only the port and skid registers, their clock gates and the
+    # gates that feed nothing else stay in the strip. The grant and the select join the stage of
+    # the last slice, whose FIFO lies under the report pins, so that one 64-bit word climbs to
+    # the pins in place of the three slices' buses (t53b: 224 report nets in one channel).
+    set selects {}
+    if {$::env(REPORT_STAGES) in {port below}} {
+        set port {}
+        foreach inst $members {
+            if {[regexp {^u_report/(rpt_data|rpt_valid|skid_valid)} [$inst getName]]} { dict set port [$inst getName] 1 }
+        }
+        # Gates that feed only these registers' enables and clocks join them; those into the data
+        # pins of rpt_data stay with the select, so that one net a bit climbs to the pins.
+        for {set pass 0} {$pass < 3} {incr pass} {
+            foreach inst $members {
+                if {[dict exists $port [$inst getName]]} continue
+                set loads 0
+                set inside 1
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isOutputSignal]} continue
+                        incr loads
+                        set name [[$load getInst] getName]
+                        if {![dict exists $port $name]} { set inside 0 }
+                        if {[string match u_report/rpt_data* $name] && [[$load getMTerm] getName] eq "D"} { set inside 0 }
+                    }
+                }
+                if {$loads && $inside} { dict set port [$inst getName] 1 }
+            }
+        }
+        set kept {}
+        foreach inst $members {
+            if {[dict exists $port [$inst getName]]} { lappend kept $inst } else { lappend selects $inst }
+        }
+        set members $kept
+    }
+    foreach inst $members {
+        set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     set x0 1e9
@@ -457,6 +508,100 @@ proc create_report_region {density} {
         set depth [expr {$depth + 2.0}]
     }
     make_region report $free $members
+    spread_into $members $free
     puts [format "regions: report arbiter, %d cells of %.0f um2, in a strip from %.0f to %.0f um, %.0f um deep" \
         [llength $members] $area $x0 $x1 $depth]
+    lappend obstacles {*}$free
+
+    # The grant and select sit at the mouth of the channel below the middle of the report pins, at
+    # the height of the last slice's FIFO, so that their word climbs to the pins there.
+    if {$::env(REPORT_STAGES) eq "below"} {
+        dict for {slice cells} $stages { lappend selects {*}$cells }
+        set stages {}
+    }
+    if {[llength $selects]} {
+        dict set stages select $selects
+    }
+    dict for {slice cells} $stages {
+        set fifo_area 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        # the select takes the height of the last slice's FIFO, whose column lies under the report pins
+        set fifo_slice [expr {$slice eq "select" ? 2 : $slice}]
+        foreach inst [$block getInsts] {
+            if {[instance_unit [$inst getName]] ne "$fifo_slice u_rpt_fifo"} continue
+            set master [$inst getMaster]
+            set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            lassign [$inst getLocation] x y
+            set fifo_area [expr {$fifo_area + $cell_area}]
+            set sum_x [expr {$sum_x + $cell_area * $x / $dbu}]
+            set sum_y [expr {$sum_y + $cell_area * $y / $dbu}]
+        }
+        if {$fifo_area == 0} { error "regions: no report FIFO cells in slice $slice" }
+        set centre_x [expr {$slice eq "select" ? ($x0 + $x1) / 2 : $sum_x / $fifo_area}]
+        set centre_y [expr {$sum_y / $fifo_area}]
+        set stage_area 0.0
+        foreach inst $cells {
+            set master [$inst getMaster]
+            set stage_area [expr {$stage_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+        set need [expr {$stage_area / $density}]
+        set half [expr {sqrt($need) / 2}]
+        while 1 {
+            set box [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+            set free [free_rectangles $box $obstacles]
+            if {[rectangles_area $free] >= $need || $half > 1000} break
+            set half [expr {$half + 5.0}]
+        }
+        make_region [expr {$slice eq "select" ? "report_select" : "report_stage$slice"}] $free $cells
+        spread_into $cells $free
+        lappend obstacles {*}$free
+        puts [format "regions: report %s, %d cells of %.0f um2, in a %.0f um square around (%.0f, %.0f) um" \
+            $slice [llength $cells] $stage_area [expr {2 * $half}] $centre_x $centre_y]
+    }
+}
+
+# The stage that a report arbiter cell belongs to: its own, or for a clock gate the one that all
+# of its registers belong to
+proc report_stage_of {inst} {
+    if {[regexp {^u_report/g_stage\\\[(\d)\\\]} [$inst getName] -> slice]} { return $slice }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "" }
+    set slices {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {![regexp {^u_report/g_stage\\\[(\d)\\\]} [[$load getInst] getName] -> slice]} { return "" }
+        dict set slices $slice 1
+    }
+    expr {[dict size $slices] == 1 ? [lindex [dict keys $slices] 0] : ""}
+}
+
+# Cells that join a region after the first global placement move into it at once, spread evenly
+# over its rectangles, so that scan stitching finds them where they will be placed.
+proc spread_into {members rectangles} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set total [rectangles_area $rectangles]
+    set count [llength $members]
+    if {$count == 0 || $total <= 0} return
+    set pitch [expr {sqrt($total / $count)}]
+    set points {}
+    foreach rectangle $rectangles {
+        lassign $rectangle rx0 ry0 rx1 ry1
+        for {set y [expr {$ry0 + $pitch / 2}]} {$y < $ry1} {set y [expr {$y + $pitch}]} {
+            for {set x [expr {$rx0 + $pitch / 2}]} {$x < $rx1} {set x [expr {$x + $pitch}]} {
+                lappend points [list $x $y]
+            }
+        }
+    }
+    if {![llength $points]} return
+    # members in order of their x, so that their order along the region survives
+    set ordered [lsort -integer -index 1 [lmap inst $members {list $inst [lindex [$inst getLocation] 0]}]]
+    set points [lsort -real -index 0 $points]
+    set index 0
+    foreach item $ordered {
+        set point [lindex $points [expr {$index * [llength $points] / $count}]]
+        [lindex $item 0] setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+        incr index
+    }
 }
