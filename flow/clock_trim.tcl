@@ -1,10 +1,10 @@
 # Clock arrivals trimmed against the budgets that the tree's placement estimate leaves near their
 # limits. Only the sizes of cells already in the tree change.
 
-proc mean_arrival_at {pins} {
+proc mean_arrival_at {pins {clock clk}} {
     set times {}
     foreach pin $pins {
-        set arrival [clock_pin_arrival $pin clk slow]
+        set arrival [clock_pin_arrival $pin $clock slow]
         if {[llength $arrival]} { lappend times [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}] }
     }
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
@@ -32,7 +32,8 @@ proc pin_driver {pin} {
 
 # Report port registers without a gate sit behind a chain of delay cells (flow/cts.tcl). The last
 # cells of each chain are resized, one swap at a time, towards the gated port registers' mean: on
-# n50m's routed wires that took the group from 0.112 to 0.070 ns of spread, against 0.10.
+# n50m's routed wires that took the group from 0.112 to 0.070 ns of spread, against 0.10. Three
+# cells and four swaps left f53's two free registers 0.07 ns early, so five and eight are tried.
 proc trim_port_clocks {label} {
     lassign [clock_register_pins] registers macros
     set block [ord::get_db_block]
@@ -52,7 +53,7 @@ proc trim_port_clocks {label} {
     dict for {name pin} $free {
         set chain {}
         set net [[[$block findInst $name] findITerm CLK] getNet]
-        while {[llength $chain] < 3} {
+        while {[llength $chain] < 5} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -63,7 +64,19 @@ proc trim_port_clocks {label} {
         }
         if {![llength $chain]} continue
         set time [mean_arrival_at [list $pin]]
-        for {set swap 0} {$swap < 4 && abs($time - $mean) > 0.015} {incr swap} {
+        # A chain of the smallest cells can still be early (f53b: skid_valid 0.084 ns ahead of the
+        # gated mean after every swap), so a smallest cell is added ahead of the register, up to
+        # two, and the swaps run again.
+        for {set added 0} {$added < 2 && $time < $mean - 0.03} {incr added} {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            set dbu [expr {double([$block getDefUnits])}]
+            set buffer [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $::env(CLOCK_TRIM_CELLS) 0] \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu + 5.0}]] -buffer_name port_clock_delay -net_name port_clock_delay]
+            set chain [concat [list $buffer] [lrange $chain 0 3]]
+            set time [mean_arrival_at [list $pin]]
+        }
+        for {set swap 0} {$swap < 8 && abs($time - $mean) > 0.015} {incr swap} {
             set best ""
             set best_time $time
             foreach cell $chain {
@@ -93,13 +106,16 @@ proc slice_clock_score {pins sram_pins} {
     expr {max($spread / $::env(SLICE_CLOCK_SPREAD_TRIM), $offset / $::env(SRAM_CLOCK_OFFSET_TRIM))}
 }
 
-# the three latest register pins and every SRAM clock pin later than the registers' mean
+# the three latest register pins, every SRAM clock pin later than the registers' mean, and every
+# SRAM clock pin earlier than it by more than the offset target (f53: slice 0's tone store came
+# 0.33 ns early, and only resizing its own branch could move it)
 proc latest_clock_pins {pins sram_pins} {
     set times [lsort -real -index 1 [lmap pin $pins { list $pin [mean_arrival_at [list $pin]] }]]
     set mean [expr {[tcl::mathop::+ {*}[lmap item $times { lindex $item 1 }]] / [llength $times]}]
     set latest [lmap item [lrange $times end-2 end] { lindex $item 0 }]
     foreach pin $sram_pins {
-        if {[mean_arrival_at [list $pin]] > $mean} { lappend latest $pin }
+        set time [mean_arrival_at [list $pin]]
+        if {$time > $mean || $mean - $time > $::env(SRAM_CLOCK_OFFSET_TRIM)} { lappend latest $pin }
     }
     return $latest
 }
@@ -154,4 +170,60 @@ proc trim_slice_clocks {label} {
                 [lindex $best 1] $score]
         }
     }
+}
+
+# The ingress port registers on smp_clk, by the sizes of the clock buffers that drive the three
+# latest and three earliest of them and of their parents, while their spread exceeds its trim
+# target. At the tree f53's spread was 0.026 ns, and on the routed wires 0.164 ns, because the
+# leaves of the registers that the placer pushed down into slice 1's channel detoured.
+proc trim_ingress_clocks {label} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+        dict set registers [string map {[ \\[ ] \\]} [get_full_name [$pin instance]]] $pin
+    }
+    set pins {}
+    foreach port {smp_data* smp_valid smp_carrier* smp_cfg smp_frame} {
+        foreach name [port_registers $port $registers] { lappend pins [dict get $registers $name] }
+    }
+    if {![llength $pins]} { error "$label: no ingress port registers found" }
+    set spread [ingress_clock_spread $pins]
+    puts [format "%s: ingress port clock spread %.3f ns before trimming" $label $spread]
+    for {set swap 0} {$swap < 6 && $spread > $::env(PORT_CLOCK_SPREAD_TRIM)} {incr swap} {
+        set times [lsort -real -index 1 [lmap pin $pins { list $pin [mean_arrival_at [list $pin] smp_clk] }]]
+        set candidates {}
+        # Every buffer above them counts, since the late leaves of f53 shared a parent three
+        # levels up with the bulk of the group.
+        foreach item [concat [lrange $times 0 2] [lrange $times end-2 end]] {
+            set pin [lindex $item 0]
+            for {set level 0} {$level < 8} {incr level} {
+                set driver [pin_driver $pin]
+                if {$driver eq "" || ![string match *clkbuf* [get_property $driver ref_name]]} break
+                dict set candidates [get_full_name $driver] $driver
+                set pin [get_pins -of_objects $driver -filter "direction == input"]
+                if {[llength $pin] != 1} break
+            }
+        }
+        set best ""
+        set best_spread $spread
+        foreach cell [dict values $candidates] {
+            set master [get_property $cell ref_name]
+            if {![string match *clkbuf* $master]} continue
+            foreach size [concat $::env(CLOCK_TRIM_CELLS) $::env(CTS_BUFFERS)] {
+                if {$size eq $master || [catch {replace_cell $cell $size}]} continue
+                set trial [ingress_clock_spread $pins]
+                if {$trial < $best_spread - 0.005} { set best [list $cell $size]; set best_spread $trial }
+                replace_cell $cell $master
+            }
+        }
+        if {$best eq ""} break
+        replace_cell {*}$best
+        set spread $best_spread
+        puts [format "%s: ingress clock trim %s to %s, spread %.3f ns" $label [get_full_name [lindex $best 0]] \
+            [lindex $best 1] $spread]
+    }
+}
+
+proc ingress_clock_spread {pins} {
+    set times [lmap pin $pins { mean_arrival_at [list $pin] smp_clk }]
+    expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
 }

@@ -283,6 +283,17 @@ merge_clock_gates {rpt_data* rpt_valid rpt_ready}
 # direct sinks of the top of the tree, clustered them with the slice gates and padded the whole
 # tree to them (o53: 6.12 ns at ss against 4.83 on the 50% outline). A buffer at their centroid
 # gives them a branch of their own, which the builder balances as one sink, like a clock gate.
+proc port_clock_sink {inst} {
+    if {[regexp {^u_report/(rpt_data|rpt_valid|skid_valid)} [$inst getName]]} { return 1 }
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        if {![regexp {^u_report/(rpt_data|rpt_valid)} [[$load getInst] getName]]} { return 0 }
+    }
+    return 1
+}
+
 if {$::env(REPORT_CLOCK_TAP)} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -294,14 +305,19 @@ if {$::env(REPORT_CLOCK_TAP)} {
         if {![string match u_report/* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         lappend items [list [get_pins "[string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]"] \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $inst]
     }
     if {![llength $items]} { error "cts: no report arbiter register on the clk net" }
     # The arbiter's cells may lie in several places (a stage beside each slice's FIFO), so pins
     # within 150 um of a cluster's first pin share a tap, and each cluster gets its own.
     set clusters {}
+    set port {}
     foreach item [lsort -real -index 1 $items] {
-        lassign $item pin x y
+        lassign $item pin x y inst
+        if {[port_clock_sink $inst]} {
+            lappend port $item
+            continue
+        }
         set found -1
         set index 0
         foreach cluster $clusters {
@@ -315,6 +331,9 @@ if {$::env(REPORT_CLOCK_TAP)} {
             lset clusters $found [concat [lindex $clusters $found] [list $item]]
         }
     }
+    # The port registers and their gates share one tap wherever they lie along the pins, so that
+    # their spread stays within the port budget.
+    if {[llength $port]} { lappend clusters $port }
     foreach cluster $clusters {
         set pins [lmap item $cluster {lindex $item 0}]
         set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]

@@ -301,6 +301,9 @@ remove_fillers
 # first round
 begin_edits
 trim_port_clocks eco
+# The ingress port registers' spread grows once their leaves are routed in detail (f53: 0.078 ns
+# at global route, 0.164 ns routed), so their buffers are trimmed again on the extracted wires.
+trim_ingress_clocks eco
 repair_slew_setup_hold
 finish_edits
 report_figures round1

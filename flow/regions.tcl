@@ -526,7 +526,6 @@ proc create_report_region {density} {
         set fifo_area 0.0
         set sum_x 0.0
         set sum_y 0.0
-        # the select takes the height of the last slice's FIFO, whose column lies under the report pins
         set fifo_slice [expr {$slice eq "select" ? 2 : $slice}]
         foreach inst [$block getInsts] {
             if {[instance_unit [$inst getName]] ne "$fifo_slice u_rpt_fifo"} continue
@@ -540,6 +539,12 @@ proc create_report_region {density} {
         if {$fifo_area == 0} { error "regions: no report FIFO cells in slice $slice" }
         set centre_x [expr {$slice eq "select" ? ($x0 + $x1) / 2 : $sum_x / $fifo_area}]
         set centre_y [expr {$sum_y / $fifo_area}]
+        if {$slice eq "select"} {
+            lassign [middle_band] lower_top upper_bottom
+            if {$centre_y < $lower_top || $centre_y > $upper_bottom} {
+                set centre_y [expr {($lower_top + $upper_bottom) / 2}]
+            }
+        }
         set stage_area 0.0
         foreach inst $cells {
             set master [$inst getMaster]
@@ -559,6 +564,34 @@ proc create_report_region {density} {
         puts [format "regions: report %s, %d cells of %.0f um2, in a %.0f um square around (%.0f, %.0f) um" \
             $slice [llength $cells] $stage_area [expr {2 * $half}] $centre_x $centre_y]
     }
+}
+
+# Top of the lower SRAM row and bottom of the upper row's tallest macros, those whose top edge
+# meets the north band. The select keeps between them: at 56% the last slice's FIFO lay beside
+# its tone store, and a region centred there spread into the channels (t56).
+proc middle_band {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+    set boxes {}
+    set top -1e9
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set y0 [expr {double([$box yMin]) / $dbu}]
+        set y1 [expr {double([$box yMax]) / $dbu}]
+        lappend boxes [list $y0 $y1]
+        set top [expr {max($top, $y1)}]
+    }
+    set lower_top -1e9
+    set upper_bottom 1e9
+    foreach box $boxes {
+        lassign $box y0 y1
+        if {$y1 > $top - 1.0} { set upper_bottom [expr {min($upper_bottom, $y0)}] }
+        if {($y0 + $y1) / 2 < $middle} { set lower_top [expr {max($lower_top, $y1)}] }
+    }
+    list $lower_top $upper_bottom
 }
 
 # The stage that a report arbiter cell belongs to: its own, or for a clock gate the one that all

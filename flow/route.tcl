@@ -48,6 +48,7 @@ report_worst_slack -min
 
 # clock buffers resized where a slice's spread or SRAM offset nears its budget on these wires
 trim_slice_clocks route
+trim_ingress_clocks route
 
 # repair on the global routes, then the routes again around the changed cells
 # Wires leave the estimate once they are routed in detail, so slew and load keep a margin here.
