@@ -55,10 +55,10 @@ SYNTH_CLOCK_GATE  = sky130_fd_sc_hd__sdlclkp_4
 
 # floorplan
 # The specification's starting utilization, which the floorplan check holds the placed core to, and
-# the one that the outline is built from. At 51% and above no arrangement routed with timing on the
-# global routes (runs/floorplan.rst), so the outline is built at 50%.
+# the one that the outline is built from. With the report arbiter below its pins the outline routes
+# and meets every budget at 53%; at 56% the tree and the slices' timing failed (runs/floorplan.rst).
 CORE_UTILIZATION  = 0.56
-OUTLINE_UTILIZATION = 0.50
+OUTLINE_UTILIZATION = 0.53
 ASPECT_RATIO      = 1.6
 CORE_MARGIN       = 10.0
 NORTH_BAND        = 120.0
@@ -71,7 +71,7 @@ STACK_CHANNEL     = 60.0
 ACC_CHANNEL       = 150.0
 CHANNEL_BLOCKAGE_WIDTH = 100.0
 # a soft blockage over the channel between the two SRAMs of each stack (1) or none (0)
-STACK_CHANNEL_BLOCKAGE = 0
+STACK_CHANNEL_BLOCKAGE = 1
 SRAM_ARRANGEMENT  = tone_north
 SOUTH_CHANNEL     = 40.0
 SRAM_ORIENTATIONS = u_tone_mem:R90 u_sym_buf:MX u_acc_mem2:R0 u_acc_mem0:R90 u_acc_mem1:R270
@@ -109,13 +109,14 @@ ANCHORED_DENSITY  = 0.60
 # units anchored at a top-level unit rather than where the placer put them
 ANCHOR_AT         =
 REGION_UTILIZATION_MAX = 0.62
-# the report arbiter in a strip under its pins at this density (0: free)
-REPORT_REGION_DENSITY = 0
+# The report arbiter in a strip under its pins at this density (0: free). 0.65 is the density that
+# the north band's cells reach at 53%.
+REPORT_REGION_DENSITY = 0.65
 # The report arbiter's cells in that strip (strip); the stages each beside its slice's report FIFO
 # with the grant and select in the strip (slices) or below the pins' middle (port); or the stages,
 # grant and select together below the pins' middle (below), where only the port registers stay
 # in the strip in the last two.
-REPORT_STAGES     = strip
+REPORT_STAGES     = below
 # slice clock gates in the north band above their columns (band), or at their sinks' centroid
 SLICE_GATE_PLACE  = band
 # inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
@@ -134,7 +135,7 @@ CTS_MAX_SKEW      = 0.15
 CLOCK_GATE_MERGE  = ports
 # The report arbiter's registers and gates on a clock buffer of their own, placed at their centroid,
 # which the tree builder treats as one sink of the top of the tree (1), or as direct sinks (0)
-REPORT_CLOCK_TAP  = 0
+REPORT_CLOCK_TAP  = 1
 # top of the clk tree from the tree builder (stock) or from flow/clock_top.tcl (designed)
 CLOCK_TOP         = stock
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
@@ -164,6 +165,8 @@ ROUTE_LAYER_ADJUSTMENTS = met1:0.2 met2:0.15 met3:0.05 met4:0.05
 # SRAM's offset exceeds these, which leave 0.08 ns of the 0.50 and 0.30 ns budgets to routing.
 SLICE_CLOCK_SPREAD_TRIM = 0.42
 SRAM_CLOCK_OFFSET_TRIM = 0.22
+# and the ingress port registers' buffers while their spread exceeds this, against the 0.10 budget
+PORT_CLOCK_SPREAD_TRIM = 0.06
 DIODE_CELL        = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN    = 50
