@@ -430,3 +430,139 @@ A strip as shallow as the report's cells allow packs them against the band above
 row, where the slices' report buses and the band's own traffic already meet. The earlier trials'
 strip was built to another depth, which the lost branch no longer shows. The 50% outline,
 6.19 mm2, stays the release outline, and the die area goal stays open.
+
+Release 1.3: the report arbiter below its pins
+==============================================
+
+Release 1.3 starts from the arbiter of commit ``8eda42a``, whose grant is searched a cycle ahead
+and registered as per-entry select lines, so that a stage, the grant and the port registers can
+sit apart without a long path in one cycle. On this RTL the release flow at 50% (p50) routed, but
+broke two clock budgets (5.82 ns of insertion and 0.237 ns of report port spread), so the steps
+below also carry the tree's figures. Each trial is judged as in release 1.2, at global route after
+repair, and each was run with the soft blockage inside each stack. The trial's own timing on the
+global routes reads far worse than the route stage's on the same arrangement (t53f: -2.38 ns in the
+trial, -0.45 ns at the route stage of f53), so the full runs give the figures that decide.
+
+Where the report nets go
+------------------------
+
+Every report word is made in a slice's estimator in the band between the SRAM rows, and every
+report pin is on the north edge, so about 64 nets a slice must climb through the upper SRAM row.
+The strip of release 1.2 (o53, rebuilt here on the new RTL) took the three slices' FIFO buses up
+to the band under the pins: global routing then failed with 19,185 short gcell edges, hottest at
+(2,098, 1,766) um where the strip meets the channel between slice 1's stack and slice 2's tone
+store. A walk of that channel's crossing nets to their drivers, through buffers, found 136 of the
+596 nets crossing x = 2,085 um to be the slices' report buses and about 100 to be scan nets that ran
+back from the strip to slice 1: the chains had been stitched where the first placement left the
+arbiter. Cells that join a region are now moved into it before stitching.
+
+A channel between a slice's tone store and its stack is 89 um wide. At the trial's layer shares it
+holds (1 - 0.15) / 0.46 um on met2 plus (1 - 0.05) / 0.92 um on met4, 2.88 tracks a micron, or
+256 tracks. Slice 2's own nets take about 154 of them (t53d, 346 crossing nets of which 192 were
+the arbiter's), which leaves room for one 64-bit word but not for three 62-bit buses. So the
+arrangement that was kept lets one word climb:
+
+- The stages, the grant and the select stay together below the middle of the report pins, at the
+  height of the last slice's FIFO or, where that lies beside a tone store, in the middle of the
+  band between the rows (``REPORT_STAGES = below``). They are 881 cells of 15,875 um2 placed, and at
+  0.65, the density that the north band's cells reach at 53% (60.6 to 64.7% in these trials), they
+  need a square of 156 um, which the free area around that point gives as 216 um at 53%.
+- Only the port registers and the gates that feed their enables and clocks stay in the strip: 73
+  cells of 1,856 um2, one row deep at 0.65.
+
+The strip's depth, in the same terms, is 1,856 / 0.65 / 897 = 3.2 um, against 40 um at o53 for all
+of the arbiter at 0.5.
+
+The clock of the arbiter
+------------------------
+
+At o53 the tree builder took the strip's 500 or so registers as direct sinks of the top of the
+tree, clustered them with the slice gates, and padded every branch to them: 22 levels to the strip
+and 17 to the slices, against 17 and 15 at 50%, and 6.08 ns of mean arrival at ss. With
+``REPORT_CLOCK_TAP`` each cluster of the arbiter's clock pins hangs on a buffer of its own at its
+centroid, which the builder balances like a clock gate, and the port registers and their gates
+share one tap wherever they lie along the pins. Clustered by location alone, the ports of t53f
+came on two taps and missed the port budget at the tree (0.153 ns); with one port tap f53 met it.
+A tap for an arbiter that the placer spreads is no help: at 50% with free placement (p50c) the
+arbiter's pins fell into eight clusters and the tree reached 6.12 ns, so that run was stopped.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Outline and arrangement
+     - Global route (before / after repair)
+     - Setup on the global routes, trial (ns)
+     - Tree insertion at ss (ns)
+   * - p50
+     - 50%, release 1.2's flow on the new RTL
+     - no overflow
+     - -0.50 / +0.20
+     - 5.00 at the tree, 5.82 routed
+   * - o53
+     - 53%, release 1.2's strip, 40 um at 0.5
+     - 19,185 / 27,938 short edges, 12% of the die over
+     - -1.05 / -0.09
+     - 6.38
+   * - t53a
+     - o53 with scan stitched in the strip and a tap
+     - 4,668 / 9,635 short edges
+     - -0.64 / -0.80
+     - 5.92
+   * - t53b
+     - stages at their FIFOs, grant in a 13 um strip, taps
+     - 11,018 / 15,395 short edges; 224 report nets in slice 1's channel
+     - -1.11 / -0.01
+     - 5.00, every budget met
+   * - t53c
+     - stages at their FIFOs, grant with slice 2's stage, one tap
+     - 1,541 / 5,804 short edges at slice 2's FIFO
+     - -1.53 / -0.97
+     - 6.52
+   * - t53d
+     - t53c with the grant below the pins' middle
+     - 1,662 / 3,750 short edges; 192 arbiter nets climbing slice 2's channel
+     - -1.86 / -0.59
+     - 6.28 (the taps found no regions)
+   * - t53e
+     - t53d with the data muxes below and taps by cluster
+     - 0 / 0 short edges
+     - -1.14 / -1.94
+     - 5.04, every budget met
+   * - t53f
+     - stages, grant and select together below the pins' middle
+     - 0 / 0 short edges
+     - -2.38 / -11.86 (one detoured net of 0.42 pF)
+     - 5.29, port spread 0.153
+   * - t53g, t53h
+     - t53f and t53e with ``NORTH_BAND_DENSITY`` 0.57
+     - 3,342 and 4,478 short edges after repair
+     - -2.05 and -1.69
+     - 6.31 and 5.68
+   * - t53i
+     - t53f with a 140 um north band
+     - 3,305 / 7,812 short edges
+     - -2.02 / -0.62
+     - 4.77
+   * - p50b
+     - 50%, stages at their FIFOs, grant with slice 2's stage
+     - global route failed, 1,137 nets over 776 tracks at slice 2's stack
+     - not reached
+     - 
+   * - t56
+     - 56%, t53f's arrangement
+     - 22,238 / 27,980 short edges; the grant region fell beside slice 2's tone store
+     - -2.75 / -2.95
+     - 5.15
+   * - t56c
+     - 56%, the grant kept in the band between the rows
+     - 0 / 0 short edges
+     - -3.43 / -2.23
+     - 5.94
+
+The band's partial blockage (t53g, t53h) emptied the north band instead of capping it: 1.3% of it
+was filled after placement, and global routing overflowed around it. A deeper band (t53i) was
+filled to 61.4% all the same, and slice 2's channel overflowed at its top.
