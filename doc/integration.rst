@@ -2,17 +2,18 @@
 Symira-PRD integration notes
 ==============================
 
-Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,143.18 x
-1,974.72 um, long edge north. It sits between the front end, which drives its sample bus, and the
+Symira-PRD (top module ``prd``) is a flat sky130 hard block with 15 SRAM macros, 3,114.20 x
+1,955.68 um, long edge north. It sits between the front end, which drives its sample bus, and the
 uplink controller, which takes its reports. The ports and their rules are in the Symira-PRD
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of release 1.2 (``make handoff`` on a clean clone
-of commit cd15fda, whose layout is run r12d byte for byte, recorded with sign-off run signoff-8)
-unless a section names another run; every read-back passed on it. Release 1.1 (commit e371412)
-had a 3,138.58 x 1,972.00 um outline and release 1.0 (commit 101d25b) one of 3,199.30 x
-2,010.08 um, so their pins, straps and figures differ.
+Every figure below comes from the hand-off build of release 1.3 (``make handoff`` on a clean clone
+of commit 4d41377, whose layout is run f53d byte for byte, recorded with sign-off run signoff-9)
+unless a section names another run; every read-back passed on it. Release 1.2 (commit cd15fda)
+had a 3,143.18 x 1,974.72 um outline, release 1.1 (commit e371412) one of 3,138.58 x 1,972.00 um
+and release 1.0 (commit 101d25b) one of 3,199.30 x 2,010.08 um, so their pins, straps and
+figures differ.
 
 
 Pins
@@ -33,27 +34,27 @@ exact box of each pin.
    * - ``smp_data[0]`` to ``smp_data[127]``
      - 128
      - 39.65
-     - 1,808.35
+     - 1,791.33
    * - ``smp_valid``, ``smp_carrier[1:0]``, ``smp_cfg``, ``smp_frame``
      - 5
-     - 1,822.15
-     - 1,877.81
+     - 1,805.13
+     - 1,860.33
    * - ``smp_clk``, ``smp_rst_n``, ``clk``, ``rst_n``
      - 4
-     - 1,891.61
-     - 1,933.47
+     - 1,874.13
+     - 1,915.53
    * - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``
      - 10
-     - 1,947.27
-     - 2,072.85
+     - 1,929.33
+     - 2,053.53
    * - ``rpt_data[0]`` to ``rpt_data[63]``, ``rpt_valid``, ``rpt_ready``
      - 66
-     - 2,086.65
-     - 2,991.47
+     - 2,067.33
+     - 2,963.87
    * - ``scan_out[0]`` to ``scan_out[7]``
      - 8
-     - 3,005.73
-     - 3,103.25
+     - 2,977.67
+     - 3,074.27
 
 The front end's bus should therefore arrive from the west part of the north side and the uplink
 controller's from the east part. Each pin can be reached only on met2 from outside the block,
@@ -68,9 +69,9 @@ Power
 =====
 
 met5 carries only the block's VPWR and VGND straps, running east to west across the whole die,
-3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,945.00 um, 52 in all as the LEF
+3.0 um wide (a few 1.6 um) between y = 16.03 um and y = 1,926.16 um, 52 in all as the LEF
 read-back counts them. Each strap's last 1.6 um at the west edge and at the east edge is a supply
-pin, so the LEF gives VPWR 48 and VGND 61 pin rectangles. The chip's met5 grid must join every
+pin, so the LEF gives VPWR 48 and VGND 58 pin rectangles. The chip's met5 grid must join every
 strap at both ends, because the block's grid was sized and checked as fed from both ends.
 
 The LEF closes met5 only under the straps. The gaps between them are free, so the chip may route its own met5 power or
@@ -79,8 +80,8 @@ exactly where the LEF obstructs them, which the GDS read-back checks, so nothing
 drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
-with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.2's layout
-(signoff-8) it reads 1.14% (20.4 mV) on VPWR and 1.03% (18.5 mV) on VGND with 201 mW, at slice
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.3's layout
+(signoff-9) it reads 1.18% (21.2 mV) on VPWR and 1.03% (18.6 mV) on VGND with 199 mW, at slice
 1's lower accumulator banks, the farthest point from the north edge. The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
 
 
@@ -120,39 +121,39 @@ registers, which is the reference of the port budgets.
      - Mean (ns)
    * - ss_100C_1v60
      - ``clk``
-     - 4.69
-     - 5.17
-     - 4.85
+     - 4.44
+     - 5.11
+     - 4.74
    * - ss_100C_1v60
      - ``smp_clk``
      - 4.76
-     - 4.91
-     - 4.87
+     - 4.92
+     - 4.89
    * - tt_025C_1v80
      - ``clk``
-     - 2.61
-     - 2.87
-     - 2.69
+     - 2.44
+     - 2.79
+     - 2.62
    * - tt_025C_1v80
      - ``smp_clk``
-     - 2.61
-     - 2.68
+     - 2.60
+     - 2.69
      - 2.67
    * - ff_n40C_1v95
      - ``clk``
+     - 1.62
+     - 1.83
      - 1.73
-     - 1.89
-     - 1.79
    * - ff_n40C_1v95
      - ``smp_clk``
-     - 1.73
+     - 1.71
      - 1.78
-     - 1.77
+     - 1.76
 
 The chip should balance each clock so that it reaches the block's pin earlier than its own
 registers by the mean arrival. The block's port registers are then clocked with the chip's, and
-the budgets below hold as written. Release 1.1's tree reached the registers about 0.45 ns later
-at ss (mean 5.32 ns for ``clk``), so a chip balanced for it must be balanced again. Note that the
+the budgets below hold as written. Release 1.2's tree reached the registers about 0.1 ns later
+at ss (mean 4.85 ns for ``clk``), so a chip balanced for it must be balanced again. Note that the
 insertion delay grows by a factor of 2.7 from the
 fast to the slow corner, which a chip tree of other cells will not follow exactly. The difference
 comes out of the budgets, so the chip should judge it at every corner with the timing models.
@@ -188,7 +189,7 @@ its clock at the block's port registers (the mean arrival above), not at the clo
      - 0.0 to 4.0 ns (func), 0.0 to 16.0 ns (shift, both clocks)
 
 For example, at ss_100C_1v60 a ``smp_data`` bit sent at 13.0 ns after the chip's ``smp_clk``
-edge arrives 13.0 + 4.87 = 17.87 ns after the edge at the block's ``smp_clk`` pin, if the chip
+edge arrives 13.0 + 4.89 = 17.89 ns after the edge at the block's ``smp_clk`` pin, if the chip
 balanced as above.
 
 The timing models give the same checks counted from the clock pin. The read-back under a small
@@ -204,17 +205,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 3.908 to 10.872
-     - 4.066 to 34.701
-     - 6.730
+     - 2.927 to 10.819
+     - 4.038 to 34.620
+     - 6.645
    * - tt_025C_1v80
-     - 2.144 to 10.369
-     - 2.244 to 33.299
-     - 3.662
+     - 1.626 to 10.336
+     - 2.181 to 33.207
+     - 3.597
    * - ff_n40C_1v95
-     - 1.442 to 10.157
-     - 1.504 to 32.747
-     - 2.380
+     - 1.102 to 10.166
+     - 1.490 to 32.671
+     - 2.330
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -354,5 +355,5 @@ and 10% on the SRAMs' arcs, early and late (without them, the slow model of eco-
 ``clk`` period of 9.34 ns). The SRAM power behind the IR drop figure is an estimate too (5 mW and
 3 mW a macro, all active).
 
-The slow model gives ``clk`` a minimum period of 9.940 ns, from the session's worst setup slack of
-+0.060 ns with the input drivers left out.
+The slow model gives ``clk`` a minimum period of 9.909 ns, from the session's worst setup slack of
++0.091 ns with the input drivers left out.

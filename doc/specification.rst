@@ -601,9 +601,14 @@ All 221 pins are on the north edge, which is about 3 mm long. Each macro has pin
 so each long edge faces a channel through which its 32-bit buses leave.
 
 * A north band under the pins holds the ingress FIFO under the sample pins, the configuration
-  store, the three slice clock gates, and the report arbiter under the report pins. Above each
-  column it also holds that slice's timing, hop scheduler and report FIFO (about 4,500 cells),
-  which talk to the ingress and the arbiter.
+  store, the three slice clock gates, and the report port registers under the report pins. Above
+  each column it also holds that slice's timing, hop scheduler and report FIFO (about 4,500
+  cells), which talk to the ingress and the arbiter.
+* The report arbiter's stages, grant and select sit together in the band between the SRAM rows,
+  below the middle of the report pins, so that one 64-bit word climbs through the last column's
+  channel to the port registers. A channel between a tone store and its stack holds about 256
+  tracks, of which the last slice's own nets take about 150, so three slices' report buses would
+  not fit there (floorplan trials, section "Release 1.3: the report arbiter below its pins").
 * Three slice columns of about 1,010 um, slice 0 to the west. The upper row holds the tone store
   (512x32, turned 90 degrees) beside the symbol buffer and accumulator bank 2 (256x32, stacked). The
   lower row holds accumulator banks 0 and 1 (512x32, turned 90 degrees), with their port 0 edges
@@ -754,7 +759,8 @@ utilization, and the first global route's overflow and congestion map are record
 table.
 
 In the release 1.1 layout the placed core is 52.2% full, the band 57.5% and the columns 50.1 to
-52.1%, all under the check's 62% limit for one region.
+52.1%, all under the check's 62% limit for one region. The release 1.3 layout is built from 53%:
+its placed core is 55.5% full, the band 60.6% and the columns 53.3 to 55.9%.
 
 Placement regions
 -----------------

@@ -316,6 +316,51 @@ typical-only view, so every slack here is an estimate.
      - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.14% VPWR, 1.03% VGND; every clock
        budget met
      - 89,758 synthesized cells, 1.18 mm2, 52.1% of the free core, 6.21 mm2 die
+   * - p50
+     - RTL of 8eda42a, release 1.2's settings
+     - full flow, GDS
+     - +0.285 (ECO)
+     - 0.00
+     - +0.032 (shift, ff)
+     - none
+     - 0 router; insertion 5.82 ns and report port spread 0.237 ns over their budgets
+     - 91,316 synthesized cells, 52.3% of the free core, 6.21 mm2 die
+   * - o53 (rebuilt), t53a to t53i, t56, t56c
+     - working tree after 8eda42a, settings as in floorplan.rst
+     - clock tree and trial global route
+     - -3.43 to -0.64 on the trial's global routes
+     - see floorplan.rst
+     - not judged
+     - 0 to 27,980 short gcell edges
+     - not routed
+     - 6.09 mm2 die at 53%, 5.99 mm2 at 56%
+   * - f53, f53b
+     - working tree after 4066c63
+     - full flow, GDS
+     - +0.221, +0.053 (ECO)
+     - 0.00
+     - +0.031, +0.035 (shift, ff)
+     - none
+     - 0 router; clock budgets missed (slice 0's SRAM offset, both port spreads)
+     - 55.5% of the free core, 6.09 mm2 die
+   * - f56
+     - working tree after 4066c63
+     - full flow, GDS
+     - +0.051 (ECO)
+     - 0.00
+     - +0.038 (shift, ff)
+     - none
+     - 0 router; insertion 7.01 ns at ss, slice spreads 0.532 and 0.867 ns
+     - 58.4% of the free core, 5.99 mm2 die
+   * - f53d
+     - b7ccea0 (its defaults)
+     - full flow, GDS
+     - +0.091 (ECO)
+     - 0.00
+     - +0.040 (shift, ff)
+     - none
+     - 0 router; every clock budget met (insertion 5.25 ns ss, 1.88 ns ff)
+     - 91,316 synthesized cells, 55.5% of the free core, 6.09 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -339,3 +384,6 @@ runs (the report port gate merge, the trims, three designed tree tops) in `closu
 <closure.rst>`_, and its verdicts, signoff-8 and the release-bar run, with the hand-off on the same
 clean clone, in `signoff-8.rst <signoff-8.rst>`_. ``layout.png`` is now release 1.2's layout, and
 ``clock_tree.png`` the top of its ``clk`` tree (``make clock-picture``).
+Release 1.3's trials (the report arbiter's arrangements, the outline steps to 53% and 56%) are in
+`floorplan.rst <floorplan.rst>`_, and the arbiter's clock taps and the trims for the port groups
+in `closure.rst <closure.rst>`_.

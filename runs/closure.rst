@@ -510,3 +510,81 @@ port gates, each designed top was 0.26 to 0.34 ns slower after the tree and lost
 of setup. The designed top of the previous round (5.14 ns at the tree at 53%, 0.57 ns better than
 the builder there, with slice 0 spread 0.77 ns) was built before the gate merge. The release keeps
 the tree builder with the merge and the trims.
+
+Release 1.3: taps for the report arbiter, trims for the port groups
+===================================================================
+
+On the retimed arbiter the release flow of 1.2 no longer met the tree's budgets, even at 50%
+(p50): 5.00 ns of mean arrival at the tree, 5.82 ns of insertion and 0.237 ns of report port
+spread once routed. With the arbiter in a strip at 53% (o53) the builder took the strip's
+registers as direct sinks of the top of the tree and padded every branch to them. The fix has
+two parts, both on at release 1.3: the arbiter's cells sit together (runs/floorplan.rst), and its
+clock pins hang on taps of their own (``REPORT_CLOCK_TAP``), one for each cluster and one for all
+the port registers and their gates.
+
+Levels from the clk pin to each group's registers, counted on the tree's DEF (buffers, gates and
+delay cells), and the groups' mean arrival at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - o53, levels
+     - f53d (release 1.3), levels
+     - f53d mean at ss, tree / routed (ns)
+   * - slices 0, 1, 2 (behind their slice gates)
+     - 16 to 19
+     - 12 to 15
+     - 4.61 / 4.84 to 4.90
+   * - report stages and select (tap at 2,487, 1,073 um)
+     - 19 to 23
+     - 14 to 15
+     - with the top registers, 4.64 / 4.88
+   * - report port registers and gates (one tap)
+     - 22
+     - 14 to 18
+     - 4.60 / 4.79
+   * - ingress port registers (smp_clk, 15 balance buffers ahead of its root)
+     - 19 to 32
+     - 13 to 22
+     - 4.68 / 4.97
+
+The routed wires then spread three groups beyond their budgets on f53, each of which got a trim
+of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (budget)
+     - f53 routed
+     - Cause
+     - Trim
+     - f53d routed
+   * - slice 0's SRAM offset (0.30 ns)
+     - 0.330 ns, its tone store early
+     - the global-route trim looked only at late SRAM pins
+     - early SRAM pins are candidates too
+     - 0.266 ns
+   * - ingress port spread (0.10 ns)
+     - 0.164 ns
+     - leaves of registers in slice 1's channel detoured in detailed routing
+     - buffers above the latest and earliest pins, at global route and on the ECO's extracted wires
+     - 0.071 ns
+   * - report port spread (0.10 ns)
+     - 0.150 ns
+     - the two ungated port registers' chains stayed early after every swap
+     - up to two more of the smallest cells, then the swaps again
+     - 0.079 ns
+
+f53d met every clock budget: insertion 5.246 ns at ss and 1.879 ns at ff, slice spreads 0.443,
+0.390 and 0.381 ns, SRAM pins within 0.266 ns of their slice's mean, and port spreads of 0.071 and
+0.079 ns. The ingress trim in the ECO resized three buffers of the smp_clk tree
+(``clkbuf_2_0_0_smp_clk``, ``clkbuf_4_3_0_smp_clk``, ``clkbuf_2_1_0_smp_clk``), and the rerouted nets
+kept setup at +0.091 ns.
+
+At 56% the same arrangement reached 5.94 ns at the tree (t56c). The full run f56, with the trims
+of the time (before the early-SRAM, ingress and port-chain changes above), routed clean and met
+setup (+0.051 ns) and hold (+0.038 ns) after the ECO, but came to 7.013 ns of insertion at ss and
+2.499 ns at ff, with slice spreads of 0.532 and 0.867 ns. Its tree was already 1.2 ns later than
+f53d's (5.74 to 5.93 ns of mean arrival by group), a gap that no trim of buffer sizes closes, and
+its cause was not traced further in this round.

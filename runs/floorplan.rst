@@ -563,6 +563,57 @@ Trials
      - -3.43 / -2.23
      - 5.94
 
+The congestion maps of four of these trials, as ``make trial-route`` drew them, are
+``congestion_o53.png`` (the strip's edge between slice 1's stack and slice 2's tone store),
+``congestion_t53b.png`` (the two channels of slice 1 that the stages' buses climbed),
+``congestion_t53f_repaired.png`` (the arrangement that was kept, after repair) and
+``congestion_t56.png`` (the grant region beside slice 2's tone store).
+
 The band's partial blockage (t53g, t53h) emptied the north band instead of capping it: 1.3% of it
 was filled after placement, and global routing overflowed around it. A deeper band (t53i) was
 filled to 61.4% all the same, and slice 2's channel overflowed at its top.
+
+Full runs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Setup at the route stage's global route (ns)
+     - After the ECO, setup ss / hold ff shift (ns)
+     - Router violations
+     - Clock budgets
+   * - f53
+     - 53%, 6.09 mm2, placed core 55.5%
+     - -0.45
+     - +0.221 / +0.031
+     - 0
+     - slice 0's SRAM offset 0.330, ingress ports 0.164, report ports 0.150 ns over
+   * - f53b
+     - f53 with the early-SRAM trim
+     - -0.45
+     - +0.053 / +0.035
+     - 0
+     - ingress ports 0.130, report ports 0.135 ns over
+   * - f53d (release 1.3)
+     - f53b with the ingress and port-chain trims in the ECO
+     - -0.45
+     - +0.091 / +0.040
+     - 0
+     - every budget met, insertion 5.246 ns at ss
+   * - f56
+     - 56%, 5.99 mm2, placed core 58.4%
+     - -3.43
+     - +0.051 / +0.038
+     - 0
+     - insertion 7.013 ns at ss, slice spreads 0.532 and 0.867 ns
+
+The route stage repairs on its own global routes with a setup margin, and f56 came out of it and
+the ECO with positive slack although its global routes read -3.43 ns, so the trials' setup
+figures say little of the end result at these outlines. What stopped 56% is the tree: 5.9 ns of
+mean arrival already at the tree, 1.2 ns more than at 53%. Since 56% failed, 57.5% was not run.
+The 56% outline is 5.99 mm2, itself over the 5.96 mm2 goal, which the arithmetic of the outline
+puts at about 57% of the cell area (1.04 mm2 of cells, 3.71 mm2 of SRAMs and 0.31 mm2 of
+keep-outs, plus the 10 um margin). Release 1.3 is the 53% outline of f53d.
