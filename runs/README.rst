@@ -361,6 +361,17 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; every clock budget met (insertion 5.25 ns ss, 1.88 ns ff)
      - 91,316 synthesized cells, 55.5% of the free core, 6.09 mm2 die
+   * - f53d, signoff-9, release bar
+     - 4d41377 (clean clone; f53d byte for byte)
+     - full flow, GDS; whole sign-off run (SIGNOFF OPEN, die area listed); ``--release``
+       SIGNOFF FAIL on the die area alone, 28 passed; hand-off views
+     - +0.093 (sign-off)
+     - 0.00
+     - +0.002 (shift, ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.18% VPWR, 1.03% VGND; every clock
+       budget met
+     - 91,301 synthesized cells, 1.18 mm2, 55.5% of the free core, 6.09 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -386,4 +397,5 @@ clean clone, in `signoff-8.rst <signoff-8.rst>`_. ``layout.png`` is now release 
 ``clock_tree.png`` the top of its ``clk`` tree (``make clock-picture``).
 Release 1.3's trials (the report arbiter's arrangements, the outline steps to 53% and 56%) are in
 `floorplan.rst <floorplan.rst>`_, and the arbiter's clock taps and the trims for the port groups
-in `closure.rst <closure.rst>`_.
+in `closure.rst <closure.rst>`_. Its verdicts, signoff-9 and the release-bar run, with the hand-off on the same clean clone, are
+in `signoff-9.rst <signoff-9.rst>`_; ``layout.png`` and ``clock_tree.png`` are now release 1.3's.
