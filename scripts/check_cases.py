@@ -9,14 +9,18 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
+# inputs in tests/cases/ that are written by hand, not by the generator: each must be present, and
+# the comparison leaves them out
+WRITTEN = ['report_mutants']
 
 
 def main():
     with tempfile.TemporaryDirectory() as scratch:
         subprocess.run([sys.executable, os.path.join(ROOT, 'model', 'generate_cases.py'), '--out', scratch], check=True)
-        committed = sorted(os.listdir(CASES))
+        problems = [f'{name}: the hand-written input is missing' for name in WRITTEN
+                    if not os.path.isdir(os.path.join(CASES, name))]
+        committed = sorted(name for name in os.listdir(CASES) if name not in WRITTEN)
         generated = sorted(os.listdir(scratch))
-        problems = []
         if committed != generated:
             problems.append(f'cases differ: committed {committed}, generated {generated}')
         for name in sorted(set(committed) & set(generated)):

@@ -146,7 +146,7 @@ rebuild them.
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree, routing, ECO and GDS scripts and settings |
 | `tools/` | the tool-specific scripts, make include and tool versions |
 | `scripts/` | the project's own checks |
-| `tests/` | bench cases (`cases/`, generated), and the scan and reset check benches |
+| `tests/` | bench cases (`cases/`, generated, except `cases/report_mutants/`, the report path's mutations, written by hand), and the scan and reset check benches |
 | `signoff/` | sign-off configurations and the pending list; the `*.limits.toml` files are the specification's limits |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the runs table and the record of each run that decided something |
