@@ -128,7 +128,14 @@ PLACE_SETUP_MARGIN = 0.0
 # clock tree
 CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# The tree builder keeps back about 0.5 ns for what routing may add. With a limit under that, it
+# pads the tree to balance it: at 57% the tree came 6.02 to 6.25 ns at ss with 0.15 (f57), and 4.36
+# to 4.67 ns with 0.60 (f57b), whose routed spread of slice 2 then broke its budget
+# (runs/closure.rst).
 CTS_MAX_SKEW      = 0.15
+# Length limit of the clock nets that have a non-default rule, as a multiple of their pins' half
+# perimeter, so that global routing takes them first; 0: off (flow/route.tcl)
+CLOCK_TRUNK_LENGTH = 0
 # Clock gates on one enable merged ahead of the tree: those on the report port's paths (ports) or
 # all of them (all). With the report port's eight gates merged into two, the tree's insertion at
 # ss fell from 5.40 to 4.83 ns (n50, gports); with all of them merged it was 5.17 ns (gall).

@@ -36,6 +36,32 @@ foreach item $::env(ROUTE_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Clock trunks first. At 57% (f57b) global routing gave up the non-default rule of 34 clock nets to
+# ease congestion (GRT-0273), among them the trunks above slice 2's latest registers, and routed
+# arrivals grew with the length of their clock's way below the slice gate: against the slice's
+# mean, by 0.0 ns under 1,500 um, 0.2 ns at 1,750 to 2,250 um and 0.4 ns beyond, which made slice
+# 2's spread 0.706 ns against 0.50. At 53% (f53d) no rule was given up. A length limit makes a net
+# route first and give way last, so each net that the tree builder gave a rule is held to
+# CLOCK_TRUNK_LENGTH times its pins' half perimeter, plus 20 um. At 1.2 this took slice 2's spread
+# at the route stage from 0.709 to 0.563 ns (f57t); holding every clock net of 50 um or more as
+# well gave 0.653 ns (f57u). 0: off.
+if {$::env(CLOCK_TRUNK_LENGTH) > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set held 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        set box [$net getTermBBox]
+        set half [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
+        set length [expr {$::env(CLOCK_TRUNK_LENGTH) * $half + 20.0}]
+        set_net_routing -max_length [format %.1f $length] [get_nets [string map {\\[ [ \\] ]} [$net getName]]]
+        incr held
+    }
+    if {!$held} { error "route: no clock net has a non-default rule to hold" }
+    puts "route: $held clock nets with a non-default rule held to $::env(CLOCK_TRUNK_LENGTH) times their\
+        half perimeter"
+}
+
 # global route
 set start [clock seconds]
 global_route -congestion_report_file $::env(RESULT_DIR)/congestion.rpt -guide_file $::env(RESULT_DIR)/route.guide
