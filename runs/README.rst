@@ -372,6 +372,63 @@ typical-only view, so every slack here is an estimate.
      - 0 router, DRC and LVS clean, 0 antenna nets; IR drop 1.18% VPWR, 1.03% VGND; every clock
        budget met
      - 91,301 synthesized cells, 1.18 mm2, 55.5% of the free core, 6.09 mm2 die
+   * - c56a, c56b
+     - 495e9dc, f56's placement; ``CTS_MAX_SKEW`` 0.15 and 0.50
+     - clock tree and its repair
+     - +0.71 and +0.09 (after the tree)
+     - 0.00
+     - +0.15 (after the tree)
+     - not routed
+     - not routed
+     - latency 5.48 to 5.83 and 4.64 to 4.95 ns at ss
+   * - f57
+     - 495e9dc, ``OUTLINE_UTILIZATION=0.57``
+     - clock tree; stopped in the route stage
+     - +0.54 (after the tree)
+     - 0.00
+     - +0.15 (after the tree)
+     - not judged
+     - not judged
+     - 59.5% of the free core, 5.953 mm2 die; latency 6.02 to 6.25 ns at ss
+   * - f57b
+     - 495e9dc, ``OUTLINE_UTILIZATION=0.57 CTS_MAX_SKEW=0.60``
+     - full flow, GDS; whole sign-off run on a configuration naming its files (28 checks passed,
+       the die-area goal among them; the record check has no row for that configuration)
+     - +0.145 (sign-off)
+     - 0.00
+     - +0.043 (ff, sign-off)
+     - none
+     - 0 router, DRC and LVS clean; IR drop 1.14%; slice 2's clock spread 0.706 ns (0.50) and the
+       north band at 64.6% (62%) fail the project's checks
+     - 91,301 synthesized cells, 1.19 mm2, 59.5% of the free core, 5.953 mm2 die
+   * - f57c
+     - f57b with ``-clone_clock_gates``
+     - route stage; stopped
+     - +0.01 (route stage)
+     - 0.00
+     - +0.08
+     - none
+     - slice spreads 0.494, 0.515, 0.848 ns
+     - 1,639 copies of clock gates
+   * - c57s, f57n, f57u
+     - f57b's tree with far registers built early; without non-default rules; every clock net of
+       50 um held
+     - clock tree (c57s), route stage (f57n, f57u)
+     - +0.07 (f57u)
+     - 0.00
+     - +0.03 (f57u)
+     - none
+     - c57s latency 4.64 to 5.17 ns; slice 2 spread 0.776 (f57n) and 0.653 ns (f57u)
+     - as f57b
+   * - f57t, f57d
+     - 20e7794 option ``CLOCK_TRUNK_LENGTH=1.2`` on f57b's tree
+     - route stage (f57t); full flow, GDS (f57d)
+     - +0.039 (ECO, f57d)
+     - 0.00
+     - +0.045 (ECO, f57d)
+     - none
+     - 0 router; slice spreads 0.297, 0.414, 0.574 ns (0.50), every other clock budget met
+     - as f57b
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -399,3 +456,6 @@ Release 1.3's trials (the report arbiter's arrangements, the outline steps to 53
 `floorplan.rst <floorplan.rst>`_, and the arbiter's clock taps and the trims for the port groups
 in `closure.rst <closure.rst>`_. Its verdicts, signoff-9 and the release-bar run, with the hand-off on the same clean clone, are
 in `signoff-9.rst <signoff-9.rst>`_; ``layout.png`` and ``clock_tree.png`` are now release 1.3's.
+The runs after release 1.3 (the tree builder's skew limit, the 57% outline and the tries on slice
+2's clock spread) are in `closure.rst <closure.rst>`_ and `floorplan.rst <floorplan.rst>`_; none of
+them changes release 1.3.

@@ -588,3 +588,156 @@ setup (+0.051 ns) and hold (+0.038 ns) after the ECO, but came to 7.013 ns of in
 2.499 ns at ff, with slice spreads of 0.532 and 0.867 ns. Its tree was already 1.2 ns later than
 f53d's (5.74 to 5.93 ns of mean arrival by group), a gap that no trim of buffer sizes closes, and
 its cause was not traced further in this round.
+
+After release 1.3: the tree builder's skew limit, and 57%
+==========================================================
+
+The 56% tree (f56) came 1.2 ns later than the 53% tree, which release 1.3 left untraced. Traced here
+on f56's own placement: every slice branch below its slice gate carried runs of buffers a few
+microns apart (118 to 218 of 354 to 519 buffers a slice within 40 um of their driver, against 57 to
+193 of 320 to 421 at f53d), so the latency was padding, not distance. The tree builder's own report
+said why: it keeps back about 0.5 ns for what cells, legalizing and routing may add (CTS-0911: "497
+ps are kept back ... which takes up the limit of 150 ps. A limit of about 582 ps leaves room"), and
+with ``CTS_MAX_SKEW`` at 0.15, the setting since the first tree, it balances by padding. The tree
+step alone was run again on f56's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement, ``CTS_MAX_SKEW``
+     - Latency at the tree, ss (ns)
+     - Slice spreads after the tree (ns)
+     - Setup after the tree's repair (ns)
+   * - c56a
+     - f56 (56%), 0.15
+     - 5.48 to 5.83 (f56 exactly)
+     - 0.17, 0.17, 0.16
+     - +0.71
+   * - c56b
+     - f56, 0.50
+     - 4.64 to 4.95
+     - 0.25, 0.23, 0.29
+     - +0.09
+   * - c56c
+     - f56, 0.60
+     - the same tree as c56b (no skew on purpose found within 78 ps)
+     -
+     -
+   * - f57
+     - 57% (5.953 mm2), 0.15
+     - 6.02 to 6.25
+     - 0.18, 0.21, 0.21
+     - stopped in the route stage
+   * - f57b
+     - 57%, 0.60
+     - 4.36 to 4.67 (group means 4.51 to 4.59, below f53d's)
+     - 0.22, 0.21, 0.31
+     - +0.52
+
+f57b, the 57% outline (3,078.3 x 1,933.9 um, 5.953 mm2, under the 5.96 mm2 goal) with the skew
+limit at 0.60, ran through routing, the ECO stage and the GDS: 0 router violations, setup +0.145
+ns at ss and hold +0.043 ns at ff after the ECO, and the sign-off's parasitics, electrical, slack
+and corners checks passed on it (``signoff run --only timing,electrical`` on a configuration
+that names f57b's files, not committed). Against the clock budgets it met the insertion (5.313 ns
+at ss, 1.925 at ff), the SRAM offsets (within 0.187 ns) and both port spreads (0.055 and 0.034
+ns), and slice spreads 0 and 1 (0.297 and 0.410 ns), but slice 2 spread by 0.706 ns against 0.50.
+Its ECO stage took 35 minutes, 20 of them in one round's detailed route.
+
+Slice 2's latest registers sit behind its top-level clock gates (its configuration registers) and
+some of its estimator's gates, most of them at (1,390 to 1,550, 990 to 1,400) um, in slice 1's
+column, while slice 2's gate is at (2,563, 1,860). Their clock runs 1,750 to 2,500 um below the
+slice gate. Over
+slice 2's 6,209 registers, the routed arrival's growth past the slice's mean follows that way
+(the distance from the slice gate to the register, through its inferred gate if it has one, on
+f57b's tree DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way below the slice gate (um)
+     - Registers
+     - Growth past the slice mean, tree to ECO, mean / most (ns)
+   * - under 1,500
+     - 5,258
+     - -0.08 to +0.06 / 0.21
+   * - 1,500 to 1,750
+     - 434
+     - +0.06 / 0.32
+   * - 1,750 to 2,250
+     - 511
+     - +0.19 to +0.22 / 0.47
+   * - 2,500 and more
+     - 6
+     - +0.42 / 0.47
+
+Global routing gave up the non-default rule of 34 clock nets to ease congestion (GRT-0273), among
+them the trunks above those registers (``clknet_2_1_0__427_``, ``clknet_4_5__f__427_``); at f53d
+it gave up none. Tried on f57b's tree, each judged at the route stage (extracted wires, before
+the ECO) or after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Slice spreads (ns)
+     - Verdict
+   * - f57b
+     - none (reference)
+     - 0.297, 0.388, 0.709 at the route stage
+     -
+   * - f57c
+     - copies of clock gates (``-clone_clock_gates``): 1,639 copies
+     - 0.399, 0.312, 0.316 after the tree (report ports 0.181); 0.494, 0.515, 0.848 routed
+     - worse, stopped
+   * - c57s
+     - far registers built early (a latency of -0.4 ns per 1,000 um of way beyond 1,400 um, at
+       most 0.45 ns, built by the tree as skew)
+     - latency 4.64 to 5.17 ns after the tree, 0.3 to 0.5 ns over f57b, since those registers set
+       the tree's latency
+     - breaks the insertion budget, not continued
+   * - f57n
+     - no non-default rules (``-apply_ndr none``): no rule given up, detailed route 57 s
+     - 0.296, 0.456, 0.776
+     - worse
+   * - f57t
+     - the 122 clock nets with a rule held to 1.2 times their half perimeter
+       (``CLOCK_TRUNK_LENGTH``), so that they route first; the same 34 rules were still given up
+     - 0.297, 0.389, 0.563; setup +0.15, hold +0.11
+     - better, still over
+   * - f57u
+     - f57t, with every clock net of 50 um or more held as well
+     - 0.297, 0.413, 0.653
+     - worse than f57t
+
+On f57t's extracted wires the slice trim (``trim_slice_clocks``) found no swap that lowers slice
+2's spread: every buffer above its latest registers is already a clkbuf_16, and their clock gates
+are the weakest integrated gates (sdlclkp_1). The tree builder also moved one such gate
+(``u_est/clockgate$_23``) from the centroid of its six registers to the one register that lies
+450 um from the other five. ``CTS_MAX_SKEW`` stays at 0.15 and ``CLOCK_TRUNK_LENGTH`` at 0 in the
+release flow, since release 1.3 is built with them; the 57% outline waits for a fix of slice 2's
+far registers: their placement, which puts slice 2's configuration and part of its estimator in
+slice 1's column, or a branch of their own.
+
+f57d, f57t's settings through the ECO stage and the GDS, ended with setup +0.039 ns and hold
++0.045 ns in the ECO's reading, insertion 5.182 ns at ss and 1.901 ns at ff, and slice spreads of
+0.297, 0.414 and 0.574 ns: every clock budget met but slice 2's.
+
+The whole sign-off ran on f57b's GDS and files, from a configuration that differs from
+``signoff/prd.toml`` only in those paths and in feed points written by ``make power-sources``'s
+script from f57b's DEF (both kept out of the repository). Its summary, as printed::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for x_f57b: run once with --record, and commit it
+    SIGNOFF FAIL x_f57b (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The other 28 checks passed, DRC, LVS, IR drop, antenna, gatesim, equivalence and mutants among
+them, and the goals with a die of 5,953,225 um2; the record check fails only because that
+configuration's name has no row in ``runs/signoff.csv``. Its figures: setup +0.145 ns (func, ss),
+hold +0.043 ns (ff), IR drop 1.14% (20.5 mV), 197.8 mW, 0 DRC and router violations, mutants
+96.7%. The project's own checks on f57b fail twice: the clock budgets (slice 2's spread, above)
+and the floorplan check, whose north band is 64.6% full against the 62% that the check allows
+each region (the core is 59.5%). So 57% closes the sign-off but gives away two of release 1.3's
+own checks, and release 1.3 stays at 53%.

@@ -617,3 +617,21 @@ mean arrival already at the tree, 1.2 ns more than at 53%. Since 56% failed, 57.
 The 56% outline is 5.99 mm2, itself over the 5.96 mm2 goal, which the arithmetic of the outline
 puts at about 57% of the cell area (1.04 mm2 of cells, 3.71 mm2 of SRAMs and 0.31 mm2 of
 keep-outs, plus the 10 um margin). Release 1.3 is the 53% outline of f53d.
+
+After release 1.3: 57%
+----------------------
+
+With the tree builder's skew limit at 0.60 (runs/closure.rst), the 57% outline was run through the
+GDS on release 1.3's flow otherwise unchanged (f57b): 3,078.3 x 1,933.9 um, 5.953 mm2, under the
+5.96 mm2 goal. The placed core is 59.5% full (north band 64.6%, columns 60.7%, 58.5% and 55.8%). On
+the route stage's global routes setup read -1.60 ns before repair and -0.83 ns after it (f53: -0.45
+ns), +0.15 ns once routed, and +0.145 ns after the ECO, with 0 router violations. A whole sign-off
+run on its files passed every check but the record (no row for that configuration), the die-area
+goal included (runs/closure.rst). The project's floorplan check fails on it: the north band is 64.6%
+full against the 62% allowed to each region. The other thing that stops this outline is slice 2's
+clock spread, whose latest registers are slice 2's configuration registers, part of its estimator
+and its report FIFO, which the placer puts at x = 1,350 to 1,550 um in slice 1's column (slice 2's
+report FIFO centroid at x = 1,466 um, against 2,134 at f53d), some 2,000 um of clock way from slice
+2's gate. Keeping them in slice 2's column is the next step on this outline; the regions per unit of
+release 1.1 routed worse than free placement, so a bound for those units alone is what remains to
+try.

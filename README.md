@@ -86,14 +86,27 @@ Closed:
 Open, each listed in `signoff/pending` with its cause:
 
 - The die area: 6.09 mm2 against 5.96, which needs an outline from about 57% of the cell area.
-  The 56% step (5.99 mm2, itself over the goal) routed and met setup and hold after the ECO, but
-  its clock tree reached 5.94 ns at ss already at the tree and 7.01 ns once routed, with slice
-  spreads of 0.53 and 0.87 ns, so 57.5% was not run (runs/floorplan.rst).
+  After release 1.3, the 56% tree's 1.2 ns over the 53% tree was traced to the tree builder's skew
+  limit: `CTS_MAX_SKEW` (0.15 ns) lies under the 0.5 ns that the builder keeps back for routing, so
+  it balanced by padding. With 0.60, the 57% outline (run f57b, 3,078.3 x 1,933.9 um, 5.953 mm2)
+  routed clean, and a whole sign-off run on its files passed every check but the record (which
+  has no row for that configuration), the die-area goal included: setup +0.145 ns, hold +0.043
+  ns, IR drop 1.14%. It fails two of the project's own checks, which release 1.3 passes: slice 2's
+  clock spread, 0.706 ns against the specification's 0.50 (0.574 ns at best, run f57d, with the
+  clock trunks routed first), from slice 2 registers that the placer puts in slice 1's column, and
+  the floorplan check's north band, 64.6% full against 62%. Since no budget is loosened, the
+  release stays at 53% (runs/closure.rst, runs/floorplan.rst).
 
 Open, and not a sign-off item:
 
 - Hold closes with +0.002 ns in shift at ff, from `scan_in[5]` into an ingress FIFO register,
-  where the ECO stage read +0.040 ns for that mode; the difference was not traced.
+  where the ECO stage read +0.040 ns for that mode. Traced after release 1.3: the ECO stage times
+  all four scenes in one session, so the shift mode's input delays count from one register pin,
+  picked at one corner (`g_slice[1].u_slice/u_timing/sym_wr_data[10]`, 1.757 ns at ff), where the
+  sign-off picks a pin at each corner's mean (1.692 ns at ff). On f53d's ECO database the one
+  session reads that path at +0.066 ns and a session with the shift mode alone at +0.002 ns, as
+  the sign-off does. The flow's hold on port paths at ff is therefore about 0.065 ns too kind; it
+  is not changed in this round, since the change would move the release layout.
 - Setup closes with +0.093 ns at ss, in slice 0's correlator. The correlator's and the
   estimator's paths are the ones that a denser outline breaks first (runs/floorplan.rst).
 - At the release bar only the design's own bench counts, so mutants 20, 25 and 28 still survive
@@ -101,15 +114,16 @@ Open, and not a sign-off item:
   and 25 only by `make estimator-probe`.
 - The trial global route's setup figure reads far worse than the route stage's on the same
   arrangement (t53f: -2.38 against -0.45 ns); the cause was not traced, and the full runs decided.
-- The 56% tree's 1.2 ns over the 53% tree was not traced to its branches.
 - The records of the first outline trials on the retimed RTL of release 1.2 (x50 to x58s, eco-9)
   keep only their figures, since the branch that held them was not kept.
 - The layout tool's antenna check and OpenROAD's, which the sign-off runs, read nets into the
   SRAM inputs differently; the ECO stage runs both, and the cause was not found.
 - The rtl check of the sign-off rests 1,343 of 63,311 compare points on 20,000 random cycles,
   not on a proof, and its DRC does not check density.
-- CI took 29 minutes on the last landing (68a1d13), inside the 30-minute aim; this landing adds
-  the report path's mutants (seconds).
+- CI failed on the landing of fea320e, in its cases check alone: `tests/cases/report_mutants/`
+  (the report path's mutations, written by hand) is no output of the case generator, and the check
+  compared the folder lists. Commit 495e9dc names it as hand-written; CI on a clean clone of
+  495e9dc then passed all 20 steps in 26 minutes.
 
 ## Release 1.3
 
