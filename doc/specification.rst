@@ -873,11 +873,14 @@ the read budget, and a late one needs 0.3 ns more hold delay on about 70 input p
 constraints count the budgets from the mean arrival at the port registers, so their spread is lost
 from every port budget and is held to 0.1 ns.
 
-The tree builder aims at 0.15 ns of skew, but routing widens the spread. On the final layout of
-run ``eco-3`` (runs table) the slices spread by 0.35, 0.48 and 0.42 ns at ss, against 0.17 to 0.19
-ns after the tree with estimated wires. The latest registers sit behind the slices' inferred clock
-gates, whose registers the placer spreads over up to 800 um of the column, so each such gate drives
-a subtree of about 1.1 ns that the builder can't fully balance. Copies of those gates
+The tree builder aims at 0.15 ns of skew, but routing widens the spread. That limit lies under the
+0.5 ns that the builder keeps back for routing, so the builder balances the tree by padding: at 53%
+this costs no latency (run c53 in the closure record), while at 57% it took the tree from 4.4 to 6.0
+ns at ss (runs f57b and f57). On the final layout of run ``eco-3`` (runs table) the slices spread by
+0.35, 0.48 and 0.42 ns at ss, against 0.17 to 0.19 ns after the tree with estimated wires. The
+latest registers sit behind the slices' inferred clock gates, whose registers the placer spreads
+over up to 800 um of the column, so each such gate drives a subtree of about 1.1 ns that the builder
+can't fully balance. Copies of those gates
 (``-clone_clock_gates``) halved the spread of slice 0 after the tree, but added 1.1 ns of insertion,
 so they are not used.
 

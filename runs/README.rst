@@ -381,6 +381,15 @@ typical-only view, so every slack here is an estimate.
      - not routed
      - not routed
      - latency 5.48 to 5.83 and 4.64 to 4.95 ns at ss
+   * - c53
+     - 495e9dc, f53d's placement; ``CTS_MAX_SKEW`` 0.60
+     - clock tree and its repair
+     - +0.68 (after the tree)
+     - 0.00
+     - +0.15 (after the tree)
+     - not routed
+     - not routed
+     - latency 4.35 to 4.78 ns at ss (f53d 4.41 to 4.77)
    * - f57
      - 495e9dc, ``OUTLINE_UTILIZATION=0.57``
      - clock tree; stopped in the route stage

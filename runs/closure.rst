@@ -624,6 +624,11 @@ step alone was run again on f56's placement:
      - the same tree as c56b (no skew on purpose found within 78 ps)
      -
      -
+   * - c53
+     - f53d (53%, release 1.3), 0.60
+     - 4.35 to 4.78, against f53d's 4.41 to 4.77 with 0.15
+     - 0.28, 0.39, 0.34, against f53d's 0.24, 0.23, 0.16
+     - +0.68
    * - f57
      - 57% (5.953 mm2), 0.15
      - 6.02 to 6.25
@@ -634,6 +639,9 @@ step alone was run again on f56's placement:
      - 4.36 to 4.67 (group means 4.51 to 4.59, below f53d's)
      - 0.22, 0.21, 0.31
      - +0.52
+
+At 53% the limit changes the latency by nothing and widens the spreads, so release 1.3 loses
+nothing by its 0.15; from 56% on, the padding costs 0.8 to 1.6 ns.
 
 f57b, the 57% outline (3,078.3 x 1,933.9 um, 5.953 mm2, under the 5.96 mm2 goal) with the skew
 limit at 0.60, ran through routing, the ECO stage and the GDS: 0 router violations, setup +0.145
