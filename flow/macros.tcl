@@ -196,9 +196,11 @@ proc place_srams {} {
 
     # The placer packed the north band, which draws the slices' logic towards the pins, to 66%
     # in the trials at the 56% outline. A partial blockage can hold it near the columns' density.
+    # NORTH_BAND_DENSITY is a fraction; the blockage takes percent. Before this was converted, 0.57
+    # was read as 0.57% and emptied the band (t53g, t53h in runs/floorplan.rst).
     if {$::env(NORTH_BAND_DENSITY) > 0} {
         create_blockage -region [list $core_x0 [expr {$core_y1 - $::env(NORTH_BAND)}] $core_x1 $core_y1] \
-            -max_density $::env(NORTH_BAND_DENSITY)
+            -max_density [expr {100.0 * $::env(NORTH_BAND_DENSITY)}]
     }
 }
 

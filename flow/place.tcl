@@ -188,6 +188,110 @@ if {$::env(GATES_AT_SINKS)} {
     detailed_placement
     puts "place: $moved clock gates moved to the centroid of their registers"
 }
+# A clock gate whose registers lie on both sides of an SRAM gets a copy for the registers on the
+# far side, at their centroid. At 57% (x57) the gates of two groups of slice 2's estimator
+# registers, split across slice 2's tone store, sat on its west side; the nets of their trees ran
+# round the SRAM (1,299 and 1,165 um of wire for 509 and 476 um of half perimeter) and made the
+# slice's four latest registers, 0.08 ns after the next ones. The registers are split in two by
+# 2-means on their places; a copy is made where the straight line between the two groups' centroids
+# crosses an SRAM or its keep-out and both groups lie more than CLOCK_GATE_SPLIT_SPAN um apart
+# (0: off). The copy takes the same clock, enable and test enable.
+proc split_clock_gates {span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set split 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match *sdlclkp* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set out [$inst findITerm GCLK]
+        set net [$out getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+            lappend sinks [list $iterm $x $y]
+        }
+        if {[llength $sinks] < 2} continue
+        # 2-means, seeded with the two sinks furthest apart in x + y
+        set sorted [lsort -integer -index 1 [lmap item $sinks { list [lindex $item 0] [expr {[lindex $item 1] + [lindex $item 2]}] }]]
+        set a [lsearch -exact -index 0 $sinks [lindex $sorted 0 0]]
+        set b [lsearch -exact -index 0 $sinks [lindex $sorted end 0]]
+        set ca [lrange [lindex $sinks $a] 1 2]
+        set cb [lrange [lindex $sinks $b] 1 2]
+        for {set round 0} {$round < 8} {incr round} {
+            set ga {}
+            set gb {}
+            foreach item $sinks {
+                lassign $item iterm x y
+                set da [expr {abs($x - [lindex $ca 0]) + abs($y - [lindex $ca 1])}]
+                set db [expr {abs($x - [lindex $cb 0]) + abs($y - [lindex $cb 1])}]
+                if {$da <= $db} { lappend ga $item } else { lappend gb $item }
+            }
+            if {![llength $ga] || ![llength $gb]} break
+            set ca [list [expr {[tcl::mathop::+ {*}[lmap i $ga {lindex $i 1}]] / [llength $ga]}] \
+                         [expr {[tcl::mathop::+ {*}[lmap i $ga {lindex $i 2}]] / [llength $ga]}]]
+            set cb [list [expr {[tcl::mathop::+ {*}[lmap i $gb {lindex $i 1}]] / [llength $gb]}] \
+                         [expr {[tcl::mathop::+ {*}[lmap i $gb {lindex $i 2}]] / [llength $gb]}]]
+        }
+        if {![llength $ga] || ![llength $gb]} continue
+        lassign $ca ax ay
+        lassign $cb bx by
+        if {abs($ax - $bx) + abs($ay - $by) < $span * $dbu} continue
+        set crossed 0
+        for {set step 1} {$step < 100 && !$crossed} {incr step} {
+            set px [expr {$ax + ($bx - $ax) * $step / 100.0}]
+            set py [expr {$ay + ($by - $ay) * $step / 100.0}]
+            foreach macro $macros {
+                lassign $macro mx0 my0 mx1 my1
+                if {$px > $mx0 && $px < $mx1 && $py > $my0 && $py < $my1} { set crossed 1; break }
+            }
+        }
+        if {!$crossed} continue
+        # the copy drives the smaller group
+        if {[llength $gb] > [llength $ga]} {
+            lassign [list $ga $gb $ca $cb] gb ga cb ca
+        }
+        set name "[$inst getName]_split"
+        set copy [odb::dbInst_create $block $master $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        $copy_net setSigType CLOCK
+        foreach pin {CLK GATE SCE} {
+            set source [[$inst findITerm $pin] getNet]
+            if {$source eq "NULL"} { error "place: clock gate [$inst getName] has no net on $pin" }
+            [$copy findITerm $pin] connect $source
+        }
+        [$copy findITerm GCLK] connect $copy_net
+        foreach item $gb {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {round([lindex $cb 0])}] [expr {round([lindex $cb 1])}]
+        $copy setPlacementStatus PLACED
+        $inst setLocation [expr {round([lindex $ca 0])}] [expr {round([lindex $ca 1])}]
+        incr split
+        puts [format "place: clock gate %s split, %d registers at (%.0f, %.0f) um and %d at (%.0f, %.0f) um" \
+            [$inst getName] [llength $ga] [expr {[lindex $ca 0] / $dbu}] [expr {[lindex $ca 1] / $dbu}] \
+            [llength $gb] [expr {[lindex $cb 0] / $dbu}] [expr {[lindex $cb 1] / $dbu}]]
+    }
+    return $split
+}
+if {$::env(CLOCK_GATE_SPLIT_SPAN) > 0} {
+    set split [split_clock_gates $::env(CLOCK_GATE_SPLIT_SPAN)]
+    global_connect
+    detailed_placement
+    puts "place: $split clock gates split across an SRAM"
+}
 check_placement -verbose
 
 # utilization of the whole core, each slice column and the north band: cell area over the area

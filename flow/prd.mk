@@ -62,6 +62,7 @@ OUTLINE_UTILIZATION = 0.53
 ASPECT_RATIO      = 1.6
 CORE_MARGIN       = 10.0
 NORTH_BAND        = 120.0
+# most cell density that global placement may give the north band, as a fraction (0: free)
 NORTH_BAND_DENSITY = 0
 MACRO_HALO        = 10.0
 MIN_CHANNEL       = 25.0
@@ -121,6 +122,9 @@ REPORT_STAGES     = below
 SLICE_GATE_PLACE  = band
 # inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
 GATES_AT_SINKS    = 1
+# a copy of each clock gate whose registers lie in two groups at least this far apart (um) on both
+# sides of an SRAM, for the far group (flow/place.tcl); 0: off
+CLOCK_GATE_SPLIT_SPAN = 0
 PLACE_DENSITY     = 0.66
 PLACE_MAX_FANOUT  = 24
 PLACE_SETUP_MARGIN = 0.0
@@ -136,6 +140,9 @@ CTS_MAX_SKEW      = 0.15
 # Length limit of the clock nets that have a non-default rule, as a multiple of their pins' half
 # perimeter, so that global routing takes them first; 0: off (flow/route.tcl)
 CLOCK_TRUNK_LENGTH = 0
+# and, with it, the clock nets without a rule whose pins span at least this half perimeter (um):
+# the trunks of the gated branches; 0: only the nets with a rule
+CLOCK_TRUNK_MIN_SPAN = 0
 # Clock gates on one enable merged ahead of the tree: those on the report port's paths (ports) or
 # all of them (all). With the report port's eight gates merged into two, the tree's insertion at
 # ss fell from 5.40 to 4.83 ns (n50, gports); with all of them merged it was 5.17 ns (gall).

@@ -49,17 +49,23 @@ if {$::env(CLOCK_TRUNK_LENGTH) > 0} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set held 0
+    set spanned 0
     foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL"} continue
         set box [$net getTermBBox]
         set half [expr {double([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / $dbu}]
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            if {$::env(CLOCK_TRUNK_MIN_SPAN) <= 0 || [$net getSigType] ne "CLOCK"
+                || $half < $::env(CLOCK_TRUNK_MIN_SPAN)} continue
+            incr spanned
+        }
         set length [expr {$::env(CLOCK_TRUNK_LENGTH) * $half + 20.0}]
         set_net_routing -max_length [format %.1f $length] [get_nets [string map {\\[ [ \\] ]} [$net getName]]]
         incr held
     }
     if {!$held} { error "route: no clock net has a non-default rule to hold" }
-    puts "route: $held clock nets with a non-default rule held to $::env(CLOCK_TRUNK_LENGTH) times their\
-        half perimeter"
+    if {$::env(CLOCK_TRUNK_MIN_SPAN) > 0 && !$spanned} { error "route: no clock net without a rule spans $::env(CLOCK_TRUNK_MIN_SPAN) um" }
+    puts "route: $held clock nets held to $::env(CLOCK_TRUNK_LENGTH) times their half perimeter,\
+        $spanned of them without a non-default rule"
 }
 
 # global route
