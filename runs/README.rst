@@ -438,6 +438,60 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; slice spreads 0.297, 0.414, 0.574 ns (0.50), every other clock budget met
      - as f57b
+   * - x57
+     - 1aa906b, f57d's settings (``OUTLINE_UTILIZATION=0.57 CTS_MAX_SKEW=0.60 CLOCK_TRUNK_LENGTH=1.2``)
+     - route stage; stopped in the ECO stage
+     - +0.15 (route stage)
+     - not judged
+     - +0.11 (route stage)
+     - none
+     - 0 router; slice spreads 0.297, 0.389, 0.563 ns, as f57t
+     - north band 64.6%, column 0 60.7%; 5.953 mm2 die
+   * - x57a
+     - ae9b571, x57 with ``CLOCK_TRUNK_MIN_SPAN=300``
+     - route stage
+     - +0.16
+     - not judged
+     - +0.12
+     - none
+     - 0 router; slice spreads 0.298, 0.385, 0.541 ns
+     - as x57
+   * - x57c
+     - ae9b571, x57 with ``CLOCK_GATE_SPLIT_SPAN=200`` (53 copies)
+     - route stage
+     - -0.89 (route stage, ``u_report/skid_valid``)
+     - not judged
+     - +0.10
+     - none
+     - 0 router; slice spreads 0.442, 0.543, 0.639 ns
+     - north band 64.7%
+   * - x57e
+     - x57c without the route stage's trims (``SLICE_CLOCK_SPREAD_TRIM=9 SRAM_CLOCK_OFFSET_TRIM=9``)
+     - route stage
+     - +0.06
+     - not judged
+     - +0.10
+     - none
+     - 0 router; slice spreads 0.448, 0.542, 0.505 ns, report ports 0.150 ns
+     - as x57c
+   * - x57d
+     - x57c with ``NORTH_BAND_DENSITY=0.60``
+     - route stage
+     - +0.30
+     - not judged
+     - +0.05
+     - none
+     - 0 router; slice spreads 0.438, 0.369, 0.569 ns; ingress ports at 6.13 ns of mean arrival
+     - north band 44.5%, column 0 65.5%
+   * - x57f
+     - x57c with ``NORTH_BAND_DENSITY=0.82``
+     - route stage
+     - +0.58
+     - not judged
+     - +0.10
+     - none
+     - 0 router; slice spreads 0.416, 0.354, 0.609 ns
+     - north band 57.8%, column 0 62.1%
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.

@@ -749,3 +749,85 @@ hold +0.043 ns (ff), IR drop 1.14% (20.5 mV), 197.8 mW, 0 DRC and router violati
 and the floorplan check, whose north band is 64.6% full against the 62% that the check allows
 each region (the core is 59.5%). So 57% closes the sign-off but gives away two of release 1.3's
 own checks, and release 1.3 stays at 53%.
+
+After release 1.3: slice 2's far branches, split clock gates and the north band's blockage
+==========================================================================================
+
+Six more runs of the 57% outline (3,078.3 x 1,933.9 um), each on f57d's settings
+(``OUTLINE_UTILIZATION=0.57 CTS_MAX_SKEW=0.60 CLOCK_TRUNK_LENGTH=1.2``) and each judged at the
+route stage, on its extracted wires before the ECO. They ran on a replaced machine whose layout
+tool routes in detail in 1 to 3 minutes, so each took 15 to 20 minutes from synthesis.
+
+x57, f57d's settings again, reproduced f57t at the route stage (slice spreads 0.297, 0.389 and
+0.563 ns). Slice 2's five latest registers (``u_est/issue_slot[1..5]``, 5.170 ns) and the next one
+(``u_est/next_candidate[3]``, 5.099 ns) hang on two of the estimator's clock gates
+(``clockgate$_23`` and ``clockgate$_2``) whose registers lie on both sides of slice 2's tone store:
+one register at x = 2,036 to 2,048 um and the rest at 2,499 to 2,533 um, at y = 1,340 to 1,441 um,
+beside the macro. The nets below those gates carry 1,299 and 1,165 um of wire for 509 and 476 um
+of pin half perimeter, the way round the SRAM, and they made the slice's latest arrivals, 0.07 ns
+after the next group. Without them slice 2 would have spread 0.453 ns. Its earliest registers
+are its hop scheduler's and slice timing's, in the north band at x = 1,970 to 2,010 um (4.608 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from x57
+     - North band, column 0 (placed)
+     - Slice spreads at the route stage (ns)
+     - Verdict
+   * - x57
+     - none (f57d's settings)
+     - 64.6%, 60.7%
+     - 0.297, 0.389, 0.563
+     - reference
+   * - x57a
+     - the route stage also holds the 188 clock nets without a rule whose pins span 300 um or
+       more (``CLOCK_TRUNK_MIN_SPAN=300``)
+     - as x57
+     - 0.298, 0.385, 0.541
+     - the two nets round the tone store kept their length (the SRAM, not congestion, sets it)
+   * - x57c
+     - a copy of each clock gate whose registers lie in two groups on both sides of an SRAM,
+       for the far group (``CLOCK_GATE_SPLIT_SPAN=200``): 53 copies
+     - 64.7%, 60.7%
+     - tree 4.10 to 4.41 ns, spreads 0.257, 0.295, 0.247 after the tree; routed 0.442, 0.543,
+       0.639
+     - worse once routed
+   * - x57e
+     - x57c's tree without the route stage's trims
+     - as x57c
+     - 0.448, 0.542, 0.505; an SRAM of slice 2 0.36 ns after the slice's mean, report ports 0.150
+     - worse
+   * - x57d
+     - x57c with the north band's partial blockage at 60% (``NORTH_BAND_DENSITY=0.60``)
+     - 44.5%, 65.5%
+     - 0.438, 0.369, 0.569; the ingress port registers at 6.13 ns of mean arrival at ss
+     - worse: the ingress left the band
+   * - x57f
+     - x57c with the blockage at 82%
+     - 57.8%, 62.1%
+     - 0.416, 0.354, 0.609 (0.526 in slice 2 already after the tree)
+     - worse; column 0 over 62%
+
+In x57c the estimator's detours were gone, but the tree was another: 0.3 ns less latency after
+the tree and tighter spreads there, and wider ones once routed. Slice 2's latest registers were
+then its accumulator's read address registers (4.98 to 5.00 ns, against 4.77 for the next ones),
+on a gate whose tree net the route stage's trim had taken from a clkbuf_16 to a clkbuf_8 on the
+global routes, and which routed at 919 um for 690 um of half perimeter. Without the trims (x57e)
+slice 2 came to 0.505 ns, but slice 1 (0.542 ns), an SRAM clock pin of slice 2 (0.36 ns after its
+slice's mean) and the report ports (0.150 ns) broke their budgets.
+
+The north band's partial blockage had never been tried at the intended density. The layout tool
+takes a blockage's ``-max_density`` in percent, and the floorplan passed the setting as a fraction,
+so t53g and t53h (runs/floorplan.rst) ran with 0.57% and emptied the band. ``flow/macros.tcl`` now
+passes percent. At 60% the band came to 44.5%, and the ingress registers that left it took smp_clk's
+mean arrival to 6.13 ns at ss; at 82% it came to 57.8% and column 0 to 62.1%, over the 62% that the
+floorplan check allows each region. Between these two runs and the free placement, a blockage near
+90% would leave the band near 61% and column 0 near 61.4%; it was not run, since slice 2's spread failed in every run of this round.
+
+So none of the six closes slice 2's spread at the route stage, where f57d's 0.563 ns came to
+0.574 after the ECO, and the runs do not converge: each change moves the latest branch to another
+gate. The three new settings (``CLOCK_TRUNK_MIN_SPAN``, ``CLOCK_GATE_SPLIT_SPAN``, and
+``NORTH_BAND_DENSITY`` read as a fraction) stay off in the release flow, which they leave
+unchanged. Release 1.3 stays at 53%.

@@ -570,7 +570,10 @@ The congestion maps of four of these trials, as ``make trial-route`` drew them, 
 ``congestion_t56.png`` (the grant region beside slice 2's tone store).
 
 The band's partial blockage (t53g, t53h) emptied the north band instead of capping it: 1.3% of it
-was filled after placement, and global routing overflowed around it. A deeper band (t53i) was
+was filled after placement, and global routing overflowed around it. Found after release 1.3: the
+layout tool reads a blockage's density in percent, and the floorplan passed 0.57, so these two
+trials capped the band at 0.57%, not 57%. The floorplan now passes percent; the runs at 60% and
+82% (x57d, x57f) are in runs/closure.rst. A deeper band (t53i) was
 filled to 61.4% all the same, and slice 2's channel overflowed at its top.
 
 Full runs
@@ -634,4 +637,8 @@ and its report FIFO, which the placer puts at x = 1,350 to 1,550 um in slice 1's
 report FIFO centroid at x = 1,466 um, against 2,134 at f53d), some 2,000 um of clock way from slice
 2's gate. Keeping them in slice 2's column is the next step on this outline; the regions per unit of
 release 1.1 routed worse than free placement, so a bound for those units alone is what remains to
-try.
+try. The next round (x57 to x57f, runs/closure.rst) worked on the trees instead: the route
+stage held the long clock nets, and each clock gate whose registers lie on both sides of an SRAM
+got a copy for the far side. Neither held slice 2's spread at the route stage, and the band's
+blockage, now at its intended density, either pushed the ingress out of the band (60%) or filled
+column 0 past 62% (82%). The bound for slice 2's far units is still untried.

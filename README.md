@@ -95,7 +95,14 @@ Open, each listed in `signoff/pending` with its cause:
   clock spread, 0.706 ns against the specification's 0.50 (0.574 ns at best, run f57d, with the
   clock trunks routed first), from slice 2 registers that the placer puts in slice 1's column, and
   the floorplan check's north band, 64.6% full against 62%. Since no budget is loosened, the
-  release stays at 53% (runs/closure.rst, runs/floorplan.rst).
+  release stays at 53% (runs/closure.rst, runs/floorplan.rst). A further round at 57% (x57 to
+  x57f, route stage only) traced slice 2's latest registers to two estimator clock gates whose
+  trees ran round slice 2's tone store; copying such gates for the far side (53 copies) removed
+  those detours but routed wider spreads elsewhere (slice 2 0.505 to 0.639 ns), and holding the
+  long clock nets gained 0.02 ns. The north band's partial blockage had been given in the wrong
+  unit (0.57% in place of 57%, now fixed); at 60% it pushed the ingress out of the band, and at 82%
+  filled column 0 to 62.1%. The new settings stay off. A bound that keeps slice 2's far units in
+  its own column is untried.
 
 Open, and not a sign-off item:
 
