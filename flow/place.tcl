@@ -95,8 +95,9 @@ set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 puts "place: first global placement took [expr {[clock seconds] - $start}] s"
 
-if {[llength $::env(ANCHORED_UNITS)]} {
-    create_anchored_regions $::env(ANCHORED_UNITS) $::env(ANCHORED_DENSITY)
+if {[llength $::env(ANCHORED_UNITS)] || [llength $::env(COLUMN_UNITS)]} {
+    create_anchored_regions $::env(ANCHORED_UNITS) $::env(ANCHORED_DENSITY) \
+        [lmap item $::env(COLUMN_UNITS) { split $item : }]
 }
 if {$::env(REPORT_REGION_DENSITY) > 0} {
     create_report_region $::env(REPORT_REGION_DENSITY)
@@ -107,7 +108,7 @@ scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_LOCKUP_CELL) $::env(SCAN_BUFFER_CELL
 scan_buffer_tree scan_en $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 scan_buffer_tree test_mode $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 global_connect
-set regions_on [expr {[llength $::env(REGION_PLAN)] || [llength $::env(ANCHORED_UNITS)]
+set regions_on [expr {[llength $::env(REGION_PLAN)] || [llength $::env(ANCHORED_UNITS)] || [llength $::env(COLUMN_UNITS)]
                        || $::env(REPORT_REGION_DENSITY) > 0}]
 if {$regions_on} { adopt_new_cells }
 

@@ -109,6 +109,9 @@ ANCHORED_UNITS    =
 ANCHORED_DENSITY  = 0.60
 # units anchored at a top-level unit rather than where the placer put them
 ANCHOR_AT         =
+# units of one slice (SLICE:UNIT, glue for the slice's own cells) anchored inside that slice's
+# column, at ANCHORED_DENSITY; empty: none
+COLUMN_UNITS      =
 REGION_UTILIZATION_MAX = 0.62
 # The report arbiter in a strip under its pins at this density (0: free). 0.65 is the density that
 # the north band's cells reach at 53%.

@@ -334,7 +334,9 @@ proc place_slice_gates_at_sinks {} {
 # smallest square, centred on where the unit's cells lie after the first global placement, that holds
 # them at the given density. Larger units are placed first, and each region stays clear of the
 # earlier ones.
-proc create_anchored_regions {units density} {
+# Units given in COLUMNED as "SLICE UNIT" take a region of the same kind, whose centre and box are
+# kept inside their slice's column (a third of the core's width).
+proc create_anchored_regions {units density {columned {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set halo $::env(MACRO_HALO)
@@ -362,7 +364,7 @@ proc create_anchored_regions {units density} {
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         lassign [instance_unit [$inst getName]] slice unit
-        if {$unit ni $units} continue
+        if {$unit ni $units && "$slice $unit" ni $columned} continue
         set key "$slice $unit"
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         lassign [$inst getLocation] x y
@@ -398,15 +400,22 @@ proc create_anchored_regions {units density} {
         set centre_y [expr {$sum_y / $sum_area}]
         set need [expr {$sum_area / $density}]
         set half [expr {sqrt($need) / 2}]
+        lassign $key slice unit
+        set bound [expr {$key in $columned}]
         while 1 {
             lassign $core_box cx0 cy0 cx1 cy1
+            if {$bound} {
+                set width [expr {($cx1 - $cx0) / 3.0}]
+                set cx0 [expr {$cx0 + $slice * $width}]
+                set cx1 [expr {$cx0 + $width}]
+                set centre_x [expr {min(max($centre_x, $cx0 + $half), $cx1 - $half)}]
+            }
             set box [list [expr {max($cx0, $centre_x - $half)}] [expr {max($cy0, $centre_y - $half)}] \
                           [expr {min($cx1, $centre_x + $half)}] [expr {min($cy1, $centre_y + $half)}]]
             set free [free_rectangles $box $obstacles]
             if {[rectangles_area $free] >= $need || $half > 2000} break
             set half [expr {$half + 5.0}]
         }
-        lassign $key slice unit
         make_region "slice${slice}_[string range $unit 2 end]" $free [dict get $found $key]
         lappend obstacles {*}$free
         puts [format "regions: slice %s %-10s %6.0f um2 of cells around (%.0f, %.0f) um in a %.0f um square" \
