@@ -492,6 +492,24 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; slice spreads 0.416, 0.354, 0.609 ns
      - north band 57.8%, column 0 62.1%
+   * - x57g
+     - c9a946c, x57 with ``COLUMN_UNITS="2:glue 2:u_rpt_fifo 2:u_timing 2:u_hop"``
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 796 nets over 666 tracks (GRT-1285)
+     - not routed; slice 2 spread 0.289 ns after the tree
+     - north band 64.3%, column 0 61.3%
+   * - x57h
+     - x57g with ``NORTH_BAND_DENSITY=0.90``
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 1,278 nets over 946 tracks (GRT-1285)
+     - not routed; slice 2 spread 0.625 ns after the tree
+     - north band 59.5%, column 0 68.1%
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.

@@ -753,7 +753,7 @@ own checks, and release 1.3 stays at 53%.
 After release 1.3: slice 2's far branches, split clock gates and the north band's blockage
 ==========================================================================================
 
-Six more runs of the 57% outline (3,078.3 x 1,933.9 um), each on f57d's settings
+Eight more runs of the 57% outline (3,078.3 x 1,933.9 um), each on f57d's settings
 (``OUTLINE_UTILIZATION=0.57 CTS_MAX_SKEW=0.60 CLOCK_TRUNK_LENGTH=1.2``) and each judged at the
 route stage, on its extracted wires before the ECO. They ran on a replaced machine whose layout
 tool routes in detail in 1 to 3 minutes, so each took 15 to 20 minutes from synthesis.
@@ -809,6 +809,17 @@ are its hop scheduler's and slice timing's, in the north band at x = 1,970 to 2,
      - 57.8%, 62.1%
      - 0.416, 0.354, 0.609 (0.526 in slice 2 already after the tree)
      - worse; column 0 over 62%
+   * - x57g
+     - slice 2's glue, report FIFO, slice timing and hop scheduler bound to its column
+       (``COLUMN_UNITS``)
+     - 64.3%, 61.3%
+     - 0.289 in slice 2 after the tree; global routing failed (GRT-1285)
+     - fails routing
+   * - x57h
+     - x57g with the blockage at 90%
+     - 59.5%, 68.1%
+     - 0.625 in slice 2 after the tree; global routing failed
+     - fails routing
 
 In x57c the estimator's detours were gone, but the tree was another: 0.3 ns less latency after
 the tree and tighter spreads there, and wider ones once routed. Slice 2's latest registers were
@@ -826,8 +837,18 @@ mean arrival to 6.13 ns at ss; at 82% it came to 57.8% and column 0 to 62.1%, ov
 floorplan check allows each region. Between these two runs and the free placement, a blockage near
 90% would leave the band near 61% and column 0 near 61.4%; it was not run, since slice 2's spread failed in every run of this round.
 
-So none of the six closes slice 2's spread at the route stage, where f57d's 0.563 ns came to
+Last, the bound that runs/floorplan.rst left untried: slice 2's own cells (glue), its report FIFO,
+slice timing and hop scheduler each in a compact region at 0.60 density, centred where the first
+placement put them but kept inside slice 2's column (``COLUMN_UNITS``). In x57g the FIFO's region
+came to (2,151, 1,114) um, from x = 1,457 um at x57, and slice 2 spread 0.289 ns after the tree, but
+global routing failed: 796 nets had to cross into the area east of x = 2,380 um and north of
+y = 1,125 um, where the router counts 666 tracks (GRT-1285), since slice 2's FIFO now sends its
+buses through its own tone store's channels. x57h, the same bound with the band's blockage at 90%,
+filled the band to 59.5% but column 0 to 68.1%, spread slice 2 by 0.625 ns after the tree, and
+failed global routing the same way (1,278 nets over 946 tracks, east of x = 2,477 um).
+
+So none of the eight closes slice 2's spread at the route stage, where f57d's 0.563 ns came to
 0.574 after the ECO, and the runs do not converge: each change moves the latest branch to another
-gate. The three new settings (``CLOCK_TRUNK_MIN_SPAN``, ``CLOCK_GATE_SPLIT_SPAN``, and
-``NORTH_BAND_DENSITY`` read as a fraction) stay off in the release flow, which they leave
+gate. The four new settings (``CLOCK_TRUNK_MIN_SPAN``, ``CLOCK_GATE_SPLIT_SPAN``, ``COLUMN_UNITS``
+and ``NORTH_BAND_DENSITY`` read as a fraction) stay off in the release flow, which they leave
 unchanged. Release 1.3 stays at 53%.

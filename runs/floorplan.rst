@@ -641,4 +641,6 @@ try. The next round (x57 to x57f, runs/closure.rst) worked on the trees instead:
 stage held the long clock nets, and each clock gate whose registers lie on both sides of an SRAM
 got a copy for the far side. Neither held slice 2's spread at the route stage, and the band's
 blockage, now at its intended density, either pushed the ingress out of the band (60%) or filled
-column 0 past 62% (82%). The bound for slice 2's far units is still untried.
+column 0 past 62% (82%). The bound for slice 2's far units (x57g, x57h) moved slice 2's report
+FIFO into its own column, whose tone store channels then could not carry its buses: global routing
+failed with 796 nets over 666 tracks.

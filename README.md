@@ -96,13 +96,13 @@ Open, each listed in `signoff/pending` with its cause:
   clock trunks routed first), from slice 2 registers that the placer puts in slice 1's column, and
   the floorplan check's north band, 64.6% full against 62%. Since no budget is loosened, the
   release stays at 53% (runs/closure.rst, runs/floorplan.rst). A further round at 57% (x57 to
-  x57f, route stage only) traced slice 2's latest registers to two estimator clock gates whose
+  x57h, route stage only) traced slice 2's latest registers to two estimator clock gates whose
   trees ran round slice 2's tone store; copying such gates for the far side (53 copies) removed
   those detours but routed wider spreads elsewhere (slice 2 0.505 to 0.639 ns), and holding the
   long clock nets gained 0.02 ns. The north band's partial blockage had been given in the wrong
   unit (0.57% in place of 57%, now fixed); at 60% it pushed the ingress out of the band, and at 82%
-  filled column 0 to 62.1%. The new settings stay off. A bound that keeps slice 2's far units in
-  its own column is untried.
+  filled column 0 to 62.1%. A bound that keeps slice 2's far units in its own column (x57g,
+  x57h) failed global routing in slice 2's tone store channels. The new settings stay off.
 
 Open, and not a sign-off item:
 
@@ -130,7 +130,9 @@ Open, and not a sign-off item:
 - CI failed on the landing of fea320e, in its cases check alone: `tests/cases/report_mutants/`
   (the report path's mutations, written by hand) is no output of the case generator, and the check
   compared the folder lists. Commit 495e9dc names it as hand-written; CI on a clean clone of
-  495e9dc then passed all 20 steps in 26 minutes.
+  495e9dc then passed all 20 steps in 26 minutes, and on a clean clone of c94b9e9, on a replaced
+  machine, in 22 minutes, with the release layout's ECO figures unchanged (setup +0.091 ns at ss,
+  hold +0.040 ns in shift at ff, as f53d).
 
 ## Release 1.3
 
