@@ -301,6 +301,14 @@ report-mutants:
 long-run:
 	bash scripts/long_run.sh
 
+# a weak UE at 8 and at 128 repetitions, on the RTL with both memory mappings, reports compared
+# cycle by cycle; the case is written into build/, since its events run to about 180,000 lines
+.PHONY: weak-run
+weak-run:
+	python3 model/generate_cases.py weak128 --out build/weak/cases
+	SAME_CYCLE_CASES=weak128 SAME_CYCLE_CASE_DIR=build/weak/cases SAME_CYCLE_OUT=build/weak \
+	    bash scripts/same_cycle.sh
+
 # equivalence of a netlist with the RTL, with scan and test mode held off. NETLIST names the
 # netlist, by default the final one, else one written from the placed DEF.
 EQUIV_DIR     = build/equivalence
@@ -347,6 +355,7 @@ signoff: final synth-ihp power-sources-check
 	$(MAKE) x-check CHECK_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v
 	$(MAKE) same-cycle
 	$(MAKE) long-run
+	$(MAKE) weak-run
 	$(MAKE) report-unit
 	$(MAKE) report-mutants
 	$(MAKE) estimator-probe

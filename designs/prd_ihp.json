@@ -67,7 +67,9 @@
       "+test=random2",
       "+test=clock_stop",
       "+test=test_reset",
-      "+test=reenable"
+      "+test=reenable",
+      "+test=skip_disable",
+      "+test=skip_smp_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -189,7 +189,8 @@ At an occasion start that finds the slice idle, the slice snapshots format, repe
 subcarriers, offset, cell ID and threshold, starts the accumulator clear, restarts the hop
 scheduler, and records the skipped count and the lost count. A start that finds the slice busy is
 skipped, and the skip counter (saturating at 7) is reported in the next occasion's reports and then
-cleared. The period and start are read live from the configuration store.
+cleared. An occasion that is abandoned (disable or sample reset while collecting) is never reported,
+so the count that it took goes back to the skip counter, added with saturation at 7. The period and start are read live from the configuration store.
 
 Within the occasion the slice discards each cyclic prefix and writes the 64 samples of each symbol
 into the symbol buffer at address antenna x 64 + sample. When the symbol's last word is written,
@@ -266,21 +267,111 @@ for g mod 256 = 0, the pair across a 40 ms gap. For each candidate c = 0 to 47 i
 antenna a = 0 to 3, it reads the previous tone {(g-1) mod 2, sc(c, g-1), a} on tone store port 0
 and the current tone {g mod 2, sc(c, g), a} on port 1 in the same cycle. It forms
 
-  v = sat16(round_shift(sum over a of conj(prev) x cur, 18 + log2 Nrep))
+  v = sat16(round_shift(sum over a of conj(prev) x cur, 18 + min(log2 Nrep, 3)))
 
-per part, where round_shift(x, s) = (x + 2\ :sup:`s-1`) >> s. The antenna sum is at most
+per part, where round_shift(x, s) = (x + 2\ :sup:`s-1`) >> s. The shift is 18, 19 and 20 at 1, 2
+and 4 repetitions, and 21 at 8 repetitions and more. The antenna sum is at most
 2\ :sup:`33` in each part and is carried in 35 bits. One complex multiply a cycle gives four cycles
 per candidate. All 48 candidates are processed in each pass whatever the configured number of
 subcarriers.
 
-The shift grows with the repetition count so that a bin cannot clip for tones of full-scale
-magnitude (2\ :sup:`15`). Such tones give an antenna sum of at most 2\ :sup:`32` in magnitude, and
-so a product of at most 2\ :sup:`14` / Nrep plus half an LSB of rounding in each part. Per
-repetition the fixed hops put exactly one product into bin +1 and one into bin -1 (the hops at i mod
-4 = 1 and 3 have opposite signs) and at most one into bin +6 or -6, and the pseudo-random hop adds
-at most one more to any bin. A bin therefore receives at most 2 Nrep - 1 products, and its parts
-stay within (2 Nrep - 1)(2\ :sup:`14` / Nrep + 1/2), which is at most 32,767.5 for every Nrep up to
-128. A fixed shift could not do this without losing a weak single-repetition preamble in rounding.
+Per repetition the fixed hops put exactly one product into bin +1 and one into bin -1 (the hops at
+i mod 4 = 1 and 3 have opposite signs) and at most one into bin +6 or -6, and the pseudo-random hop
+adds at most one more to any bin, so a bin receives at most 2 Nrep - 1 products. Tones of
+full-scale magnitude (2\ :sup:`15`) give an antenna sum of at most 2\ :sup:`32` in magnitude.
+
+Up to 8 repetitions the shift grows with the repetition count, so that a bin cannot clip even for
+full-scale tones: a product is then at most 2\ :sup:`14` / Nrep plus half an LSB of rounding in
+each part, and a bin's parts stay within (2 Nrep - 1)(2\ :sup:`14` / Nrep + 1/2), at most 32,767.5.
+A fixed shift of 21 would lose a weak single-repetition preamble in rounding.
+
+From 8 repetitions on the shift stays at 21, so each product keeps the rounding that it has at 8
+repetitions and more repetitions only add products to the bins. A shift that kept growing would
+round a weak preamble's products to zero: at 128 repetitions one LSB would be 2\ :sup:`25` of the
+antenna sum. The price is that strong tones saturate the bins at high counts: with tones of
+magnitude T a bin's parts stay within (2 Nrep - 1)(2\ :sup:`11` (T / 2\ :sup:`15`)\ :sup:`2` +
+1/2), so no bin clips for T up to about 2\ :sup:`15` (8 / Nrep)\ :sup:`1/2`: 23,500 at 16
+repetitions, 16,500 at 32, 11,600 at 64 and 8,192 at 128. A tone is about 5 A for a preamble of
+amplitude A per sample and antenna, since a group sums five symbols.
+
+The model's ``scaling_table.py`` reads one noiseless UE at delay 10 (format 0, the four antennas at
+equal amplitude and random phases, offsets of -250, -200, 0, 85, 150 and 260 Hz, amplitudes 100 to
+6,000). Its output, with the phase error in 1/4,096 turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 16 16 16
+
+   * - Nrep
+     - shift
+     - timing right from amplitude
+     - phase within 41 from amplitude
+     - first bin saturated at amplitude
+     - worst phase error unsaturated, from 300 / from 570
+     - worst phase error saturated
+   * - 1
+     - 18
+     - 200
+     - 200
+     - none
+     - 12 / 4
+     - \-
+   * - 2
+     - 19
+     - 200
+     - 250
+     - none
+     - 15 / 5
+     - \-
+   * - 4
+     - 20
+     - 150
+     - 300
+     - none
+     - 29 / 12
+     - \-
+   * - 8
+     - 21
+     - 200
+     - 300
+     - none
+     - 35 / 17
+     - \-
+   * - 16
+     - 21
+     - 200
+     - 570
+     - 6,000
+     - 43 / 15
+     - 1
+   * - 32
+     - 21
+     - 200
+     - 570
+     - 5,000
+     - 43 / 16
+     - 32
+   * - 64
+     - 21
+     - 200
+     - 570
+     - 3,500
+     - 42 / 16
+     - 52
+   * - 128
+     - 21
+     - 200
+     - 570
+     - 2,500
+     - 42 / 16
+     - 54
+
+So at every repetition count the timing holds from amplitude 200 up, saturated or not, and the phase
+holds within 43/4,096 turn from amplitude 300 up to the first saturation, and within 17/4,096 from
+570. Above the first saturation the phase reads up to 54/4,096 turn off. Below amplitude 300 the
+smaller shift of 1 and 2 repetitions still reads some phases right (from 200 and 250) that 4 and
+more repetitions read more than 41/4,096 off. With noise the rounding of each product is dithered
+and these limits move.
 
 Accumulator
 -----------
@@ -355,10 +446,15 @@ group. A format 0 group is 336 samples, so the mixer moves 2.625 turns between g
 product carries -0.625 turn, which would read as +268 Hz. Adding 5/8 turn removes it. A format 1
 group is 384 samples, exactly 3 turns, and needs no correction.
 
-The threshold is in units of the power field. Because the product shift follows Nrep, a preamble
-gives about the same peak at every repetition count. For example, tones of magnitude T on all four
-antenna give a peak near (4 - 1/Nrep) T\ :sup:`2` / 2\ :sup:`16`, so T = 8,192 gives a peak near
-4,096 and a power field near 256 (144 at Nrep = 1).
+The threshold is in units of the power field. Because the product shift follows Nrep up to 8
+repetitions, a preamble gives about the same peak at 1 to 8 repetitions. From 8 on the shift stays,
+so the peak grows with Nrep / 8 and the power field with its square. For example, tones of magnitude
+T on all four antennas give a peak near (4 - 1/Nrep) T\ :sup:`2` / 2\ :sup:`16` up to 8
+repetitions, so T = 8,192 gives a peak near 4,096 and a power field near 256 (144 at Nrep = 1). At
+more repetitions the peak is near (4 Nrep - 1 - gaps) T\ :sup:`2` / 2\ :sup:`19`, where gaps is
+the number of group pairs across a 40 ms gap (one at 128 repetitions): T = 8,192 gives a peak near
+8,064 and a power field near 992 at 16 repetitions, and 65,280 and 65,025 at 128. A threshold that
+detects a preamble at 8 repetitions therefore detects it at every higher count.
 
 Report path
 -----------
@@ -1024,9 +1120,12 @@ about ten seconds, in CI.
 Branch coverage of the short runs leaves out, among a few others: saturation of the accumulator
 bins and of the correlation products, periods of 1,280 and 2,560 ms and starts of 128 ms and
 more, the subcarrier wrap of an offset beyond the standard's range, and a lost beat, since the
-ingress FIFO never fills at the specified rates. At 128 repetitions a weak UE (amplitude under
-about 2,000) reads its phase up to 41/4,096 turn off in the model and the RTL alike, because every
-group pair adds only a few LSB to its bin and the rounding of each product adds up.
+ingress FIFO never fills at the specified rates. The long run's UEs are 1,200 to 1,800 in
+amplitude at 128 repetitions and 2,000 and 2,500 at 64, below the first saturation of the
+Correlator's table. ``make weak-run`` runs the bench on the case ``weak128``: one weak noiseless UE
+(amplitude 570, delay 10, +85 Hz, candidate 4) at 8 and then at 128 repetitions, with both memory
+mappings, every report in the same cycle. Both occasions report timing 10 and phase 482 (5/4,096
+turn from the offset's), with power fields 3 and 885. The model's self-test checks the same UE.
 
 
 References

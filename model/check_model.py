@@ -72,14 +72,14 @@ def check_ue(fmt, repetitions, delay, offset_hz, candidate, correction=True, see
     check(report['detected'] == 1 and report['timing'] == delay and abs(error) <= PHASE_TOLERANCE,
           '%s: timing %d, phase %d (expected %.1f)' % (label, report['timing'], report['phase'], want))
 
-    # floating-point peak: every group pair adds 4 antennas x (5 A L)^2 / 2^(18 + log2 Nrep), where L
-    # is the loss of summing 320 samples of a tone that is offset_hz off its bin
+    # floating-point peak: every group pair adds 4 antennas x (5 A L)^2 / 2^(18 + min(log2 Nrep, 3)),
+    # where L is the loss of summing 320 samples of a tone that is offset_hz off its bin
     groups = 4 << repetitions
     span = 5 * 64
     x = math.pi * offset_hz / 240e3
     loss = 1.0 if offset_hz == 0 else abs(math.sin(span * x) / (span * math.sin(x)))
     tone = [5 * g * loss for g in ue.gains]
-    per_pair = sum(t * t for t in tone) / 2.0 ** (18 + repetitions)
+    per_pair = sum(t * t for t in tone) / 2.0 ** arith.correlation_shift(repetitions)
     float_peak = (groups - 1) * per_pair
     got_peak = math.sqrt(keep['details'][candidate]['peak_power'])
     check(abs(got_peak - float_peak) <= 0.05 * float_peak,
@@ -93,6 +93,24 @@ def check_empty_candidates(reports, busy, label):
     check(all(not r['detected'] for r in quiet),
           '%s: %d candidates without a UE below threshold (largest power field %d)'
           % (label, len(quiet), max(r['power'] for r in quiet)))
+
+
+# a weak noiseless UE at 8 and at 128 repetitions: the product shift stops at 21, so the higher count
+# keeps the rounding of the lower one and reads the same timing and phase
+WEAK_PHASE_BOUND = 41
+
+
+def check_weak():
+    ue = UE.random(random.Random(27), 4, 570, 10, 85.0, spread=0.0)
+    for repetitions in (3, 7):
+        config = Config(enable=1, format=0, period=7, repetitions=repetitions, subcarriers=0, offset=0,
+                        cell_id=356, threshold=3)
+        reports, _ = run_occasion(config, [ue], 0, 1)
+        report = reports[4]
+        error = phase_error(report['phase'], round(expected_phase(config, 85.0)) % 4096)
+        check(report['detected'] and report['timing'] == 10 and abs(error) <= WEAK_PHASE_BOUND,
+              'weak UE (amplitude 570), Nrep %d: timing %d, phase error %d, power field %d'
+              % (1 << repetitions, report['timing'], error, report['power']))
 
 
 def main():
@@ -121,13 +139,21 @@ def main():
 
     # 128 repetitions: the pair of groups across the 40 ms pause is left out
     if '--quick' not in sys.argv:
+        check_weak()
         config = Config(enable=1, format=0, repetitions=7, subcarriers=0, offset=12, cell_id=308, threshold=4)
-        ue = UE.random(random.Random(9), 7, 4500, 5, 110.0)
+        ue = UE.random(random.Random(9), 7, 1500, 5, 110.0)
         reports, _ = run_occasion(config, [ue], 0, 10)
         report = reports[7]
         error = phase_error(report['phase'], round(expected_phase(config, 110.0)) % 4096)
         check(report['detected'] and report['timing'] == 5 and abs(error) <= PHASE_TOLERANCE,
               'format 0 Nrep 128 with the 40 ms pause: timing %d phase error %d' % (report['timing'], error))
+        # amplitude 4,500 saturates bins at 128 repetitions: the timing still holds
+        ue = UE.random(random.Random(9), 7, 4500, 5, 110.0)
+        reports, keep = run_occasion(config, [ue], 0, 10)
+        report = reports[7]
+        saturated = any(32767 in (abs(v[0]), abs(v[1])) for v in keep['bins'][7])
+        check(report['detected'] and report['timing'] == 5 and saturated,
+              'format 0 Nrep 128, amplitude 4,500, bins saturated: timing %d' % report['timing'])
 
     print('%d failures' % len(failures))
     return 1 if failures else 0

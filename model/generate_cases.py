@@ -724,11 +724,11 @@ def case_long128():
 
     # carrier 1: format 0, 128 repetitions with the 40 ms pause after group 255
     config1 = base_config(format=0, period=6, repetitions=7, subcarriers=3, offset=0, cell_id=137, threshold=20)
-    ues1 = [UE.random(rng, 5, 4500, 3, 120.0), UE.random(rng, 22, 4000, 11, -200.0),
-            UE.random(rng, 40, 3500, 15, 60.0)]
+    ues1 = [UE.random(rng, 5, 1800, 3, 120.0), UE.random(rng, 22, 1500, 11, -200.0),
+            UE.random(rng, 40, 1200, 15, 60.0)]
     # carrier 2: format 1, 64 repetitions, which end before any pause
     config2 = base_config(format=1, period=5, repetitions=6, subcarriers=3, offset=0, cell_id=401, threshold=20)
-    ues2 = [UE.random(rng, 9, 4500, 40, -150.0), UE.random(rng, 33, 3800, 57, 250.0)]
+    ues2 = [UE.random(rng, 9, 2500, 40, -150.0), UE.random(rng, 33, 2000, 57, 250.0)]
 
     streams = []
     for carrier, config, ues in ((c1, config1, ues1), (c2, config2, ues2)):
@@ -743,6 +743,75 @@ def case_long128():
                 item.data = 0
         streams.append(items + occasion + carrier.zeros(4))
     builder.merge(*streams)
+    return builder
+
+
+def case_skip_abandon(reset=False):
+    """Starts skipped while an occasion's reports wait, then an occasion that takes their count and
+    is abandoned by a disable packet (or, with reset, by a sample reset) about 500 beats in. The next
+    reported occasion carries the count, since no occasion was reported since those starts."""
+    rng = random.Random(1313 if reset else 1212)
+    builder = Builder()
+    builder.ready(1, 4)
+    c0 = Carrier(0, 0, 0)
+    config = base_config(format=0, subcarriers=0, cell_id=21, threshold=14)
+    s0 = c0.packet(config) + c0.to_occasion()
+    items, record = c0.occasion(random_ues(rng, config, 2), 100, rng)
+    builder.occasion(record)
+    builder.merge(s0 + items[:600])
+
+    # rpt_ready low from mid-occasion, so that its reports wait in the slice, and two starts
+    # while they wait, each brought forward by a packet that renumbers the frames
+    builder.ready(0, 10)
+    s0 = items[600:]
+    for _ in range(2):
+        s0 += c0.packet(config, sfn=c0.period_sfn(config))
+        s0 += c0.until(c0.next_start() + 200)
+    builder.merge(s0)
+    builder.ready(1, 10)
+
+    # occasion A finds the slice idle, takes the count of two, and is abandoned
+    s0 = c0.packet(config, sfn=c0.period_sfn(config)) + c0.to_occasion()
+    items, _ = c0.occasion(random_ues(rng, config, 2), 100, rng, length=500)
+    if reset:
+        builder.merge(s0 + items)
+        builder.reset(model.OP_SMP_RESET)
+        c0.skip(400)
+        s0 = []
+    else:
+        s0 += items + c0.packet(config.copy(enable=0)) + c0.zeros(300)
+
+    # occasion B runs to its end and reports the two skipped starts
+    s0 += c0.packet(config, sfn=c0.period_sfn(config)) + c0.to_occasion()
+    items, record = c0.occasion(random_ues(rng, config, 2), 100, rng)
+    builder.occasion(record)
+    builder.merge(s0 + items + c0.zeros(4))
+    return builder
+
+
+def case_weak128():
+    """One weak noiseless UE (amplitude 570 on each antenna) at 8 and then at 128 repetitions, with
+    the same samples counted from each occasion's first sample, at the closest beat spacing."""
+    builder = Builder()
+    builder.ready(1, 4)
+    c0 = Carrier(0, 0, 0)
+    ue = UE.random(random.Random(27), 4, 570, 10, 85.0, spread=0.0)
+    streams = []
+    for repetitions in (3, 7):
+        config = base_config(format=0, period=7, start=0, repetitions=repetitions, subcarriers=0, offset=0,
+                             cell_id=356, threshold=3)
+        items = c0.packet(config, sfn=c0.period_sfn(config)) + c0.to_occasion()
+        occasion, record = c0.occasion([ue], 0, random.Random(1), spacing=model.BEAT_SPACING)
+        builder.occasion(record)
+        # The slice drops the 40 ms pause, so it carries zeros and folds into ZEROS events.
+        for group in range(model.GROUPS_BEFORE_GAP, 4 << repetitions, model.GROUPS_BEFORE_GAP):
+            pause = model.group_base(config.format, group) - model.GAP_SAMPLES
+            for item in occasion[pause:pause + model.GAP_SAMPLES]:
+                item.data = 0
+        streams += items + occasion + c0.zeros(4)
+        builder.merge(streams)
+        streams = []
+        builder.wait(model.DRAIN_MARGIN)
     return builder
 
 
@@ -821,11 +890,14 @@ CASES = {
     'clock_stop': case_clock_stop,
     'test_reset': case_test_reset,
     'reenable': case_reenable,
+    'skip_disable': case_skip_abandon,
+    'skip_smp_reset': lambda: case_skip_abandon(reset=True),
 }
 
 # written only when named
 LONG_CASES = {
     'long128': case_long128,
+    'weak128': case_weak128,
 }
 
 

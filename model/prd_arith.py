@@ -120,6 +120,11 @@ def add_saturate16(a, b):
     return (saturate(a[0] + b[0], 16), saturate(a[1] + b[1], 16))
 
 
+def correlation_shift(repetitions_log2):
+    """Product shift: 18 + log2 Nrep up to 8 repetitions, and 21 from there on."""
+    return 18 + min(repetitions_log2, 3)
+
+
 def correlate(previous, current, repetitions_log2):
     """Sum over antennas of conj(previous) x current, scaled into a 16-bit bin value."""
     total_re = 0
@@ -127,7 +132,7 @@ def correlate(previous, current, repetitions_log2):
     for p, q in zip(previous, current):
         total_re += p[0] * q[0] + p[1] * q[1]
         total_im += p[0] * q[1] - p[1] * q[0]
-    shift = 18 + repetitions_log2
+    shift = correlation_shift(repetitions_log2)
     return (saturate(round_shift(total_re, shift), 16), saturate(round_shift(total_im, shift), 16))
 
 

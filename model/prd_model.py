@@ -327,15 +327,13 @@ class Slice:
     def reset_sample(self, time):
         if self.pending_sfn is not None:
             raise AmbiguousStimulus('carrier %d: sample reset between a packet and its frame beat' % self.index)
-        if self.skip_count:
-            raise AmbiguousStimulus('carrier %d: sample reset with skipped starts not yet reported' % self.index)
         self.abandon('sample reset')
         self.frame_valid = False
 
     def abandon(self, reason):
         if self.collecting is not None:
-            if self.collecting.skipped:
-                raise AmbiguousStimulus('carrier %d: occasion with skipped starts abandoned' % self.index)
+            # an abandoned occasion is not reported, so its skipped starts count towards the next one
+            self.skip_count = min(7, self.skip_count + self.collecting.skipped)
             self.model.abandoned.append((self.index, self.collecting.start_beat, reason))
             self.collecting = None
 

@@ -3,8 +3,8 @@
 // After a group's tones are summed, every candidate's previous and current tone of each
 // antenna are read in the same cycle (previous half on port 0, current half on port 1),
 // four cycles a candidate. The conjugate products are summed over the antennas, scaled
-// by 2^-(18 + log2 repetitions) with rounding, saturated to 16 bits and sent to the
-// accumulator together with the candidate and its hop distance.
+// by 2^-(18 + min(log2 repetitions, 3)) with rounding, saturated to 16 bits and sent to
+// the accumulator together with the candidate and its hop distance.
 module corr (
     input  wire        clk,
     input  wire        rst_n,
@@ -32,7 +32,7 @@ module corr (
 
     reg        active;
     reg        current_half;
-    reg [2:0]  shift_select;
+    reg [1:0]  shift_select;
     reg        issuing;
     reg [1:0]  issue_antenna;
     reg [5:0]  issue_candidate;
@@ -44,7 +44,7 @@ module corr (
         if (!rst_n) begin
             active <= 1'b0;
             current_half <= 1'b0;
-            shift_select <= 3'd0;
+            shift_select <= 2'd0;
             issuing <= 1'b0;
             issue_antenna <= 2'd0;
             issue_candidate <= 6'd0;
@@ -54,7 +54,8 @@ module corr (
             if (start && !active) begin
                 active <= 1'b1;
                 current_half <= half;
-                shift_select <= repetitions;
+                // the shift stops growing at 8 repetitions (log2 = 3)
+                shift_select <= (repetitions[2] | (&repetitions[1:0])) ? 2'd3 : repetitions[1:0];
                 issuing <= 1'b1;
                 issue_antenna <= 2'd0;
                 issue_candidate <= 6'd0;
@@ -268,12 +269,12 @@ module corr (
         end
     end
 
-    // round-half-up constant 2^(17 + log2 repetitions)
+    // round-half-up constant 2^(17 + min(log2 repetitions, 3))
     // It is registered, since the shift and the add did not fit one cycle at ss. shift_select
     // changes only at a pass start, and the first total reaches stage 8 seven cycles later.
     reg signed [34:0] round_bit;
-    wire signed [34:0] shifted_re = rounded_re >>> (5'd18 + {2'b00, shift_select});
-    wire signed [34:0] shifted_im = rounded_im >>> (5'd18 + {2'b00, shift_select});
+    wire signed [34:0] shifted_re = rounded_re >>> (5'd18 + {3'b000, shift_select});
+    wire signed [34:0] shifted_im = rounded_im >>> (5'd18 + {3'b000, shift_select});
     wire re_fits = (shifted_re[34:15] == {20{1'b0}}) | (shifted_re[34:15] == {20{1'b1}});
     wire im_fits = (shifted_im[34:15] == {20{1'b0}}) | (shifted_im[34:15] == {20{1'b1}});
 

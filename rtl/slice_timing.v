@@ -269,6 +269,7 @@ module slice_timing (
     reg [2:0]  skip_count;
 
     wire       abandon = collecting & (~cfg_enable | smp_down);
+    wire [3:0] skip_restore = {1'b0, skip_count} + {1'b0, occasion_skipped} + {3'b000, skip_now};
     wire       walk = beat_start & collecting & ~abandon;
     wire       in_symbol = phase == PHASE_SYMBOL;
     wire       symbol_last_sample = in_symbol & (count[5:0] == 6'd63);
@@ -366,6 +367,8 @@ module slice_timing (
                 occasion_sfn <= s4_sfn;
             end else if (abandon) begin
                 collecting <= 1'b0;
+                // an abandoned occasion is never reported: its skipped starts go back to the count
+                skip_count <= skip_restore[3] ? 3'd7 : skip_restore[2:0];
             end else if (beat_done && beat_occasion_end) begin
                 collecting <= 1'b0;
             end

@@ -53,6 +53,7 @@ signoff_step function_prd signoff/prd.toml --only lock,design,bench,coverage,mut
 step same_cycle make same-cycle
 step x_check make x-check
 step long_run make long-run
+step weak_run make weak-run
 step report_unit make report-unit
 step report_mutants make report-mutants
 step estimator_probe make estimator-probe

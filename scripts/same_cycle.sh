@@ -7,7 +7,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 simulator=${SIM_RUN:?the simulator comes from tools/tools.mk: run make same-cycle}
-out=build/same_cycle
+# SAME_CYCLE_CASES names the runs (default: the bench's list), SAME_CYCLE_CASE_DIR a folder of
+# case files other than tests/cases, and SAME_CYCLE_OUT the folder of the logs
+out=${SAME_CYCLE_OUT:-build/same_cycle}
+case_args=()
+[ -z "${SAME_CYCLE_CASE_DIR:-}" ] || case_args=("+cases=$SAME_CYCLE_CASE_DIR")
 mkdir -p "$out"
 
 # run-time copies of the kits' models; the OpenRAM models print every access unless quietened
@@ -38,11 +42,11 @@ status=0
 for test in $cases; do
     $simulator $sky130_cells -v "$models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
         -v "$models/sky130_sram_1kbyte_1rw1r_32x256_8.v" $(design_files designs/prd.json) tb/prd_tb.sv \
-        --top prd_tb "+test=$test" +trace > "$out/sky130_$test.log" 2>&1 || true
+        --top prd_tb "+test=$test" "${case_args[@]}" +trace > "$out/sky130_$test.log" 2>&1 || true
     $simulator $ihp_cells -v "$ihp_sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
         -v "$ihp_sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" -v "$ihp_sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
         $(design_files designs/prd_ihp.json) tb/prd_tb.sv \
-        --top prd_tb "+test=$test" +trace +period_ns=10 > "$out/ihp_$test.log" 2>&1 || true
+        --top prd_tb "+test=$test" "${case_args[@]}" +trace +period_ns=10 > "$out/ihp_$test.log" 2>&1 || true
     for kit in sky130 ihp; do
         if ! grep -q '^BENCH PASS' "$out/${kit}_$test.log" || grep -q 'BENCH FAIL' "$out/${kit}_$test.log"; then
             echo "same_cycle: $test does not pass with the $kit mapping (see $out/${kit}_$test.log)"
