@@ -211,8 +211,10 @@ few ``clk`` cycles after it is on the bus. From then on:
 * A packet with enable = 1 for an unconfigured carrier turns its slice on at once, and the slice
   counts frames from the first frame beat after the packet.
 * A packet with enable = 0 acts at once. An occasion that is still collecting samples is abandoned
-  and gives no reports. An estimator pass that is already running finishes and its reports are
-  delivered. The slice then goes idle, and its clock stops once its reports have left.
+  and gives no reports. An occasion stops collecting when its last beat reaches the slice, and from
+  then on it finishes and its reports are delivered. An estimator pass that is already running
+  finishes and its reports are delivered. The slice then goes idle, and its clock stops once its
+  reports have left.
 * A packet for carrier 3 or for an absent slice is dropped.
 
 An occasion starts at the beat that lies ``start`` ms after the first beat of a frame with
@@ -264,7 +266,8 @@ Each occasion gives Nsc reports, one per candidate, in candidate order 0 to Nsc 
      - SFN mod 256 of the frame holding the occasion's first sample
 
 ``rpt_valid`` and ``rpt_data`` come from registers, and ``rpt_ready`` only enables registers. A
-report is transferred in each ``clk`` cycle with ``rpt_valid`` = 1 and ``rpt_ready`` = 1. While
+report is transferred in each ``clk`` cycle with ``rpt_valid`` = 1 and ``rpt_ready`` = 1. Once
+``rpt_valid`` is 1, ``rpt_valid`` and ``rpt_data`` hold until the transfer, except in a core reset. While
 ``rpt_ready`` is low the reports wait in the slices' four-entry FIFOs and two-entry stages, and a
 slice's estimator waits between candidates when its FIFO is full. Every report is delivered, however long ``rpt_ready`` is
 held low.
@@ -285,15 +288,18 @@ Where requests meet
      - Outcome
    * - Report port
      - reports of two or three slices waiting at once
-     - granted round-robin, starting after the slice granted last. The order between carriers is
-       free. Within a carrier, reports come in occasion order and in candidate order
+     - granted round-robin among the slices that hold a report, starting after the slice granted
+       last. Within a carrier, reports come in occasion order and in candidate order
    * - Configuration of a carrier
      - a packet during an occasion
      - stored at once. The running occasion keeps its parameters, except that enable = 0
        abandons it while it is still collecting samples
    * - Slice
-     - an occasion start while the slice is busy (collecting, estimating or holding reports)
-     - the occasion is skipped and counted in the skipped field of the next reported occasion
+     - an occasion start while the slice is busy (collecting, estimating or holding a report in its
+       four-entry FIFO)
+     - the occasion is skipped and counted in the skipped field of the next reported occasion. A
+       start within a few ``clk`` cycles of that FIFO emptying may be taken or skipped, depending on
+       the phase between the clocks
    * - Ingress FIFO
      - a beat while the FIFO is full
      - dropped and counted in the lost field of its carrier
@@ -341,7 +347,8 @@ Sample reset (``smp_rst_n``) alone:
 * The bus drops beats. Beats and packets still in the ingress FIFO are discarded, so a packet sent
   shortly before the reset may be lost and must be sent again.
 * Each slice abandons an occasion that is still collecting samples (no reports) and forgets its
-  SFN. No occasion starts until a new packet supplies the SFN, because a frame beat missed during
+  SFN. An occasion stops collecting when its last beat reaches the slice, and from then on it
+  finishes and its reports are delivered. No occasion starts until a new packet supplies the SFN, because a frame beat missed during
   the reset would otherwise shift every later occasion by a frame.
 * The configuration is kept, a running estimator pass finishes, and queued reports are delivered.
   The report port carries on as before.
