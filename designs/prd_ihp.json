@@ -67,9 +67,7 @@
       "+test=random2",
       "+test=clock_stop",
       "+test=test_reset",
-      "+test=reenable",
-      "+test=skip_disable",
-      "+test=skip_smp_reset"
+      "+test=reenable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -540,6 +540,9 @@ def case_smp_reset():
     s0 += items + c0.zeros(4)
     s1 = c1.until(c1.next_start(c1.samples) + len(items1) + 50)
     builder.merge(s0, s1)
+
+    # then, on carrier 2, skipped starts that an occasion abandoned by a sample reset hands on
+    skip_abandon(builder, Carrier(2, 0, 0), reset=True)
     return builder
 
 
@@ -682,6 +685,9 @@ def case_reenable():
     builder.occasion(record)
     s0 += items + c0.zeros(4)
     builder.merge(s0)
+
+    # then, on carrier 1, skipped starts that an occasion abandoned by a disable packet hands on
+    skip_abandon(builder, Carrier(1, 0, 0))
     return builder
 
 
@@ -746,47 +752,45 @@ def case_long128():
     return builder
 
 
-def case_skip_abandon(reset=False):
+def skip_abandon(builder, carrier, reset=False):
     """Starts skipped while an occasion's reports wait, then an occasion that takes their count and
     is abandoned by a disable packet (or, with reset, by a sample reset) about 500 beats in. The next
-    reported occasion carries the count, since no occasion was reported since those starts."""
+    reported occasion carries the count, since no occasion was reported since those starts. Runs on
+    one carrier after the rest of its case, with rpt_ready high at the start."""
     rng = random.Random(1313 if reset else 1212)
-    builder = Builder()
-    builder.ready(1, 4)
-    c0 = Carrier(0, 0, 0)
+    c = carrier
     config = base_config(format=0, subcarriers=0, cell_id=21, threshold=14)
-    s0 = c0.packet(config) + c0.to_occasion()
-    items, record = c0.occasion(random_ues(rng, config, 2), 100, rng)
+    s = c.packet(config) + c.to_occasion()
+    items, record = c.occasion(random_ues(rng, config, 2), 100, rng)
     builder.occasion(record)
-    builder.merge(s0 + items[:600])
+    builder.merge(s + items[:600])
 
     # rpt_ready low from mid-occasion, so that its reports wait in the slice, and two starts
     # while they wait, each brought forward by a packet that renumbers the frames
     builder.ready(0, 10)
-    s0 = items[600:]
+    s = items[600:]
     for _ in range(2):
-        s0 += c0.packet(config, sfn=c0.period_sfn(config))
-        s0 += c0.until(c0.next_start() + 200)
-    builder.merge(s0)
+        s += c.packet(config, sfn=c.period_sfn(config))
+        s += c.until(c.next_start() + 200)
+    builder.merge(s)
     builder.ready(1, 10)
 
     # occasion A finds the slice idle, takes the count of two, and is abandoned
-    s0 = c0.packet(config, sfn=c0.period_sfn(config)) + c0.to_occasion()
-    items, _ = c0.occasion(random_ues(rng, config, 2), 100, rng, length=500)
+    s = c.packet(config, sfn=c.period_sfn(config)) + c.to_occasion()
+    items, _ = c.occasion(random_ues(rng, config, 2), 100, rng, length=500)
     if reset:
-        builder.merge(s0 + items)
+        builder.merge(s + items)
         builder.reset(model.OP_SMP_RESET)
-        c0.skip(400)
-        s0 = []
+        c.skip(400)
+        s = []
     else:
-        s0 += items + c0.packet(config.copy(enable=0)) + c0.zeros(300)
+        s += items + c.packet(config.copy(enable=0)) + c.zeros(300)
 
     # occasion B runs to its end and reports the two skipped starts
-    s0 += c0.packet(config, sfn=c0.period_sfn(config)) + c0.to_occasion()
-    items, record = c0.occasion(random_ues(rng, config, 2), 100, rng)
+    s += c.packet(config, sfn=c.period_sfn(config)) + c.to_occasion()
+    items, record = c.occasion(random_ues(rng, config, 2), 100, rng)
     builder.occasion(record)
-    builder.merge(s0 + items + c0.zeros(4))
-    return builder
+    builder.merge(s + items + c.zeros(4))
 
 
 def case_weak128():
@@ -890,8 +894,6 @@ CASES = {
     'clock_stop': case_clock_stop,
     'test_reset': case_test_reset,
     'reenable': case_reenable,
-    'skip_disable': case_skip_abandon,
-    'skip_smp_reset': lambda: case_skip_abandon(reset=True),
 }
 
 # written only when named
