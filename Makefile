@@ -29,16 +29,29 @@ endef
 all: final
 
 # synthesis
+# With NETLIST_ECO = 1 the layout's netlist is release 1.3's RTL synthesized (its corr and
+# slice_timing kept in flow/eco/base/), edited by flow/eco/netlist_patch.py to the current RTL;
+# make equivalence proves it equal to the current RTL. With 0 it is the current RTL synthesized.
 SYNTH_DIR     = $(BUILD)/synth
-SYNTH_INPUTS  = $(DESIGN_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk
-SYNTH_KEY     = $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) $(SYNTH_CLOCK_GATE) $(THREADS)
+ECO_BASE_RTL  = $(wildcard flow/eco/base/*.v)
+SYNTH_FILES   = $(if $(filter 1,$(NETLIST_ECO)),$(foreach f,$(DESIGN_FILES),$(or $(filter flow/eco/base/$(notdir $(f)),$(ECO_BASE_RTL)),$(f))),$(DESIGN_FILES))
+SYNTH_INPUTS  = $(SYNTH_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(if $(filter 1,$(NETLIST_ECO)),flow/eco/netlist_patch.py)
+SYNTH_KEY     = $(DESIGN_TOP) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) $(SYNTH_CLOCK_GATE) $(NETLIST_ECO) $(THREADS)
 
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_KEY))
 
 $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha
-	$(call synth_run,$(SYNTH_SCRIPT),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	DESIGN_FILES="$(SYNTH_FILES)" $(call synth_run,$(SYNTH_SCRIPT),$(SYNTH_DIR)/synth.log) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+ifeq ($(NETLIST_ECO),1)
+	mv $@ $(SYNTH_DIR)/base.v
+	python3 flow/eco/netlist_patch.py $(SYNTH_DIR)/base.v $@ $(SYNTH_DIR)/eco_pins.txt
+endif
+
+# the netlist that the layout starts from: release 1.3's, whose patch the ECO stage applies, or the
+# synthesized one
+LAYOUT_NETLIST = $(SYNTH_DIR)/$(if $(filter 1,$(NETLIST_ECO)),base.v,$(DESIGN_TOP).v)
 
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
@@ -55,7 +68,7 @@ views: $(SRAM_LEFS) $(SRAM_LIBS)
 
 # floorplan: outline, SRAMs, keep-outs, taps, pins, scan flops, power grid
 FLOORPLAN_DIR    = $(BUILD)/floorplan
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FUNC) $(PIN_ORDER) tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
+FLOORPLAN_INPUTS = $(LAYOUT_NETLIST) $(SDC_FUNC) $(PIN_ORDER) tools/tools.mk $(TECH_LEF) $(CELL_LEF) \
                    $(SRAM_LEFS) $(SRAM_LIBS) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 FLOORPLAN_KEY    = $(SLOW_LIB) $(SITE) $(TAP_CELL) $(TAP_DISTANCE) $(OUTLINE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) \
                    $(NORTH_BAND) $(NORTH_BAND_DENSITY) $(MACRO_HALO) $(MIN_CHANNEL) $(EDGE_CHANNEL) $(TONE_STACK_SHARE) $(STACK_CHANNEL) \
@@ -67,7 +80,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SRAM_LEFS) $(SRAM_LI
 	$(call content_stamp,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_KEY))
 
 $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
-	NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v RESULT_DIR=$(FLOORPLAN_DIR) \
+	NETLIST=$(LAYOUT_NETLIST) RESULT_DIR=$(FLOORPLAN_DIR) \
 	    $(call pnr_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log) \
 	    || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:\|^scan:" $(FLOORPLAN_DIR)/floorplan.log
@@ -78,7 +91,7 @@ floorplan: $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 PLACE_DIR    = $(BUILD)/place
 PLACE_INPUTS = $(FLOORPLAN_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SRAM_LIBS) tools/tools.mk \
                flow/place.tcl flow/scan.tcl flow/regions.tcl
-PLACE_KEY    = $(REGION_PLAN) $(REPORT_REGION_DENSITY) $(REPORT_STAGES) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(COLUMN_UNITS) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(CLOCK_GATE_SPLIT_SPAN) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
+PLACE_KEY    = $(REGION_PLAN) $(REPORT_REGION_DENSITY) $(REPORT_STAGES) $(REPORT_SELECT_AT) $(REPORT_FIFO_AT) $(ANCHORED_UNITS) $(ANCHORED_DENSITY) $(ANCHOR_AT) $(COLUMN_UNITS) $(UNIT_CENTRES) $(UNIT_CENTRES_GUIDE) $(SLICE_GATE_PLACE) $(GATES_AT_SINKS) $(CLOCK_GATE_SPLIT_SPAN) $(SLOW_LIB) $(DONT_USE_CELLS) $(TIE_CELL) $(MACRO_HALO) $(NORTH_BAND) $(PLACE_DENSITY) $(PLACE_MAX_FANOUT) \
                $(PLACE_SETUP_MARGIN) $(SCAN_CHAINS) $(SCAN_LOCKUP_CELL) $(SCAN_BUFFER_CELL) $(SCAN_TREE_CELL) \
                $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(RC_SETTINGS) $(THREADS)
 
@@ -117,7 +130,7 @@ cts: $(CTS_DIR)/$(DESIGN_TOP).odb
 ROUTE_DIR    = $(BUILD)/route
 ROUTE_INPUTS = $(CTS_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
                flow/route.tcl flow/clock_report.tcl flow/clock_trim.tcl flow/extract.tcl flow/extract_corner.tcl
-ROUTE_KEY    = $(CLOCK_TRUNK_LENGTH) $(CLOCK_TRUNK_MIN_SPAN) $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_BUFFERS) $(SLICE_CLOCK_SPREAD_TRIM) $(SRAM_CLOCK_OFFSET_TRIM) $(PORT_CLOCK_SPREAD_TRIM) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
+ROUTE_KEY    = $(CLOCK_TRUNK_LENGTH) $(CLOCK_TRUNK_MIN_SPAN) $(FAST_LIB) $(DONT_USE_CELLS) $(CTS_BUFFERS) $(SLICE_CLOCK_SPREAD_TRIM) $(SRAM_CLOCK_OFFSET_TRIM) $(PORT_CLOCK_SPREAD_TRIM) $(CLOCK_TRIM_MAX_SLEW) $(HOLD_DELAY_CELLS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_LAYER_ADJUSTMENTS) \
                $(DIODE_CELL) $(ANTENNA_ITERATIONS) $(ANTENNA_MARGIN) $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(ROUTE_THREADS)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN_TOP).odb FORCE
@@ -138,19 +151,20 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
              flow/eco.tcl flow/clock_report.tcl flow/clock_trim.tcl tools/pnr_hooks.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
-             flow/antenna_check.tcl
-ECO_KEY    = $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(CLOCK_TRIM_CELLS) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
+             flow/antenna_check.tcl $(if $(filter 1,$(NETLIST_ECO)),flow/eco/patch.tcl $(SYNTH_DIR)/eco_pins.txt $(PLACE_DIR)/place.log)
+ECO_KEY    = $(NETLIST_ECO) $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+             $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(CLOCK_TRIM_CELLS) $(CLOCK_TRIM_MAX_SLEW) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$@,$(ECO_INPUTS),$(ECO_KEY))
 
 $(ECO_DIR)/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.sha
-	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ECO_DIR) \
+	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ECO_DIR) ECO_PINS=$(SYNTH_DIR)/eco_pins.txt \
+	    SCAN_LOG_IN=$(PLACE_DIR)/place.log \
 	    $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) \
 	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -h "^eco:" $(ECO_DIR)/eco.log
+	@grep -h "^eco:\|^scan:" $(ECO_DIR)/eco.log
 
 eco: $(ECO_DIR)/$(DESIGN_TOP).odb
 
@@ -271,7 +285,8 @@ ci:
 # CHECK_NETLIST names another netlist (or DEF) to check, such as the final one
 .PHONY: scan-shift x-check
 scan-shift: $(if $(CHECK_NETLIST),,$(PLACE_DIR)/$(DESIGN_TOP).odb)
-	bash scripts/scan_shift.sh $(or $(CHECK_NETLIST),$(PLACE_DIR)/$(DESIGN_TOP).def)
+	SCAN_LOG=$(if $(and $(CHECK_NETLIST),$(filter 1,$(NETLIST_ECO))),$(ECO_DIR)/eco.log,$(PLACE_DIR)/place.log) \
+	    bash scripts/scan_shift.sh $(or $(CHECK_NETLIST),$(PLACE_DIR)/$(DESIGN_TOP).def)
 
 x-check:
 	bash scripts/x_after_reset.sh $(CHECK_NETLIST)

@@ -159,7 +159,7 @@ proc trim_slice_clocks {label} {
                 foreach size $::env(CTS_BUFFERS) {
                     if {$size eq $master || [catch {replace_cell $cell $size}]} continue
                     set trial [slice_clock_score $pins [dict get $srams $slice]]
-                    if {$trial < $best_score - 0.005} { set best [list $cell $size]; set best_score $trial }
+                    if {$trial < $best_score - 0.005 && [trim_slew_ok $cell]} { set best [list $cell $size]; set best_score $trial }
                     replace_cell $cell $master
                 }
             }
@@ -211,7 +211,7 @@ proc trim_ingress_clocks {label} {
             foreach size [concat $::env(CLOCK_TRIM_CELLS) $::env(CTS_BUFFERS)] {
                 if {$size eq $master || [catch {replace_cell $cell $size}]} continue
                 set trial [ingress_clock_spread $pins]
-                if {$trial < $best_spread - 0.005} { set best [list $cell $size]; set best_spread $trial }
+                if {$trial < $best_spread - 0.005 && [trim_slew_ok $cell]} { set best [list $cell $size]; set best_spread $trial }
                 replace_cell $cell $master
             }
         }
@@ -221,6 +221,20 @@ proc trim_ingress_clocks {label} {
         puts [format "%s: ingress clock trim %s to %s, spread %.3f ns" $label [get_full_name [lindex $best 0]] \
             [lindex $best 1] $spread]
     }
+}
+
+# A trimmed buffer must still drive its net: the slew at each of its loads stays within
+# CLOCK_TRIM_MAX_SLEW. Without this, the route stage of e1 took the root buffer of smp_clk, on a
+# net of 568 um, down to a clkbuf_1, and its loads ended at three times their slew limit.
+proc trim_slew_ok {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_property $load slew_max] > $::env(CLOCK_TRIM_MAX_SLEW)} { return 0 }
+        }
+    }
+    return 1
 }
 
 proc ingress_clock_spread {pins} {

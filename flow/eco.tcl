@@ -298,8 +298,9 @@ check_antennas
 
 remove_fillers
 
-# first round
+# first round, with the functional ECO of release 1.3's netlist where the layout starts from it
 begin_edits
+if {$::env(NETLIST_ECO) == 1} { source $::env(FLOW_DIR)/eco/patch.tcl }
 trim_port_clocks eco
 # The ingress port registers' spread grows once their leaves are routed in detail (f53: 0.078 ns
 # at global route, 0.164 ns routed), so their buffers are trimmed again on the extracted wires.

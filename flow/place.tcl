@@ -95,9 +95,14 @@ set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -skip_io
 puts "place: first global placement took [expr {[clock seconds] - $start}] s"
 
-if {[llength $::env(ANCHORED_UNITS)] || [llength $::env(COLUMN_UNITS)]} {
+if {[llength $::env(ANCHORED_UNITS)] || [llength $::env(COLUMN_UNITS)] || [llength $::env(UNIT_CENTRES)]} {
+    set centres {}
+    foreach item $::env(UNIT_CENTRES) {
+        lassign [split $item :] slice unit x y
+        dict set centres "$slice $unit" [list $x $y]
+    }
     create_anchored_regions $::env(ANCHORED_UNITS) $::env(ANCHORED_DENSITY) \
-        [lmap item $::env(COLUMN_UNITS) { split $item : }]
+        [lmap item $::env(COLUMN_UNITS) { split $item : }] $centres
 }
 if {$::env(REPORT_REGION_DENSITY) > 0} {
     create_report_region $::env(REPORT_REGION_DENSITY)
@@ -109,6 +114,7 @@ scan_buffer_tree scan_en $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 scan_buffer_tree test_mode $::env(PLACE_MAX_FANOUT) $::env(SCAN_TREE_CELL)
 global_connect
 set regions_on [expr {[llength $::env(REGION_PLAN)] || [llength $::env(ANCHORED_UNITS)] || [llength $::env(COLUMN_UNITS)]
+                       || [llength $::env(UNIT_CENTRES)]
                        || $::env(REPORT_REGION_DENSITY) > 0}]
 if {$regions_on} { adopt_new_cells }
 

@@ -100,6 +100,10 @@ SCAN_LOCKUP_CELL  = sky130_fd_sc_hd__dlxtn_1
 SCAN_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
 SCAN_TREE_CELL    = sky130_fd_sc_hd__buf_8
 
+# the layout's netlist: release 1.3's, with the functional ECO of flow/eco/netlist_patch.py (1),
+# or the current RTL synthesized (0); see the Makefile's synthesis
+NETLIST_ECO       = 1
+
 # placement
 # Units of each slice by zone, west to east: the band under the pins, the band between the SRAM
 # rows, the channels of the lower row
@@ -112,6 +116,12 @@ ANCHOR_AT         =
 # units of one slice (SLICE:UNIT, glue for the slice's own cells) anchored inside that slice's
 # column, at ANCHORED_DENSITY; empty: none
 COLUMN_UNITS      =
+# units of one slice (SLICE:UNIT:X:Y, um) anchored around a given point at ANCHORED_DENSITY; empty:
+# none
+UNIT_CENTRES      =
+# with 1, those units' cells only move into their squares ahead of scan stitching, and no region
+# holds them there
+UNIT_CENTRES_GUIDE = 0
 REGION_UTILIZATION_MAX = 0.62
 # The report arbiter in a strip under its pins at this density (0: free). 0.65 is the density that
 # the north band's cells reach at 53%.
@@ -121,6 +131,13 @@ REPORT_REGION_DENSITY = 0.65
 # grant and select together below the pins' middle (below), where only the port registers stay
 # in the strip in the last two.
 REPORT_STAGES     = below
+# With below: the grant and select centred at the height of the last slice's report FIFO after the
+# first global placement, kept inside the band between the SRAM rows (fifo), or at the top of that
+# band, under the upper row, where the channel that their word climbs opens (mouth)
+REPORT_SELECT_AT  = fifo
+# each slice's report FIFO where the placer puts it (free), or halfway between its estimator and
+# the select, inside the band between the SRAM rows (between)
+REPORT_FIFO_AT    = free
 # slice clock gates in the north band above their columns (band), or at their sinks' centroid
 SLICE_GATE_PLACE  = band
 # inferred clock gates at the centroid of their registers (1) or where the placer put them (0)
@@ -157,6 +174,9 @@ REPORT_CLOCK_TAP  = 1
 CLOCK_TOP         = stock
 CLOCK_BALANCE_CELL = sky130_fd_sc_hd__clkbuf_2
 CLOCK_BALANCE_STEP = 0.25
+# largest slew (ns, at ss) that a trim may leave at the loads of the buffer that it resizes; the
+# tree's registers see up to 0.17 ns
+CLOCK_TRIM_MAX_SLEW = 0.35
 CLOCK_TRIM_CELLS  = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 PORT_BUFFER_CELL  = sky130_fd_sc_hd__buf_2
 CTS_SETUP_MARGIN  = 0.20

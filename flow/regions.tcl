@@ -336,7 +336,7 @@ proc place_slice_gates_at_sinks {} {
 # earlier ones.
 # Units given in COLUMNED as "SLICE UNIT" take a region of the same kind, whose centre and box are
 # kept inside their slice's column (a third of the core's width).
-proc create_anchored_regions {units density {columned {}}} {
+proc create_anchored_regions {units density {columned {}} {centred {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set halo $::env(MACRO_HALO)
@@ -364,7 +364,7 @@ proc create_anchored_regions {units density {columned {}}} {
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
         lassign [instance_unit [$inst getName]] slice unit
-        if {$unit ni $units && "$slice $unit" ni $columned} continue
+        if {$unit ni $units && "$slice $unit" ni $columned && ![dict exists $centred "$slice $unit"]} continue
         set key "$slice $unit"
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         lassign [$inst getLocation] x y
@@ -393,6 +393,13 @@ proc create_anchored_regions {units density {columned {}}} {
             dict set sums $key [list $unit_area [expr {$unit_area * $top_x / $top_area}] [expr {$unit_area * $top_y / $top_area}]]
         }
     }
+    # A unit given a centre (SLICE UNIT -> X Y, in um) takes that point instead of its centroid.
+    dict for {key centre} $centred {
+        if {![dict exists $sums $key]} { error "regions: no cells of unit $key to centre" }
+        lassign $centre x y
+        set unit_area [lindex [dict get $sums $key] 0]
+        dict set sums $key [list $unit_area [expr {$unit_area * $x}] [expr {$unit_area * $y}]]
+    }
     set order [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap key [dict keys $sums] {list $key [lindex [dict get $sums $key] 0]}]]]
     foreach {key area} $order {
         lassign [dict get $sums $key] sum_area sum_x sum_y
@@ -416,7 +423,13 @@ proc create_anchored_regions {units density {columned {}}} {
             if {[rectangles_area $free] >= $need || $half > 2000} break
             set half [expr {$half + 5.0}]
         }
-        make_region "slice${slice}_[string range $unit 2 end]" $free [dict get $found $key]
+        if {[dict exists $centred $key] && $::env(UNIT_CENTRES_GUIDE)} {
+            # a guide only: the cells move into the square ahead of scan stitching, and no region
+            # holds them there
+            spread_into [dict get $found $key] $free
+        } else {
+            make_region "slice${slice}_[string range $unit 2 end]" $free [dict get $found $key]
+        }
         lappend obstacles {*}$free
         puts [format "regions: slice %s %-10s %6.0f um2 of cells around (%.0f, %.0f) um in a %.0f um square" \
             $slice $unit $sum_area $centre_x $centre_y [expr {2 * $half}]]
@@ -550,7 +563,11 @@ proc create_report_region {density} {
         set centre_y [expr {$sum_y / $fifo_area}]
         if {$slice eq "select"} {
             lassign [middle_band] lower_top upper_bottom
-            if {$centre_y < $lower_top || $centre_y > $upper_bottom} {
+            if {$::env(REPORT_SELECT_AT) eq "mouth"} {
+                # at the top of the middle band, under the upper row, where the channel that the
+                # word climbs opens
+                set centre_y $upper_bottom
+            } elseif {$centre_y < $lower_top || $centre_y > $upper_bottom} {
                 set centre_y [expr {($lower_top + $upper_bottom) / 2}]
             }
         }
@@ -572,6 +589,53 @@ proc create_report_region {density} {
         lappend obstacles {*}$free
         puts [format "regions: report %s, %d cells of %.0f um2, in a %.0f um square around (%.0f, %.0f) um" \
             $slice [llength $cells] $stage_area [expr {2 * $half}] $centre_x $centre_y]
+        if {$slice eq "select"} { set select_centre [list $centre_x $centre_y] }
+    }
+
+    # Each slice's report FIFO halfway between its estimator and the select, inside the band
+    # between the SRAM rows, so that neither its input word nor its output word climbs a channel
+    # (REPORT_FIFO_AT between). Free, the first global placement can put a FIFO into the north
+    # band, where scan stitching by location keeps it, and its words then run up and down again.
+    if {$::env(REPORT_FIFO_AT) eq "between" && [info exists select_centre]} {
+        lassign $select_centre select_x select_y
+        lassign [middle_band] lower_top upper_bottom
+        for {set slice 0} {$slice < 3} {incr slice} {
+            set cells {}
+            set fifo_area 0.0
+            set est {0.0 0.0 0.0}
+            foreach inst [$block getInsts] {
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master getType] ne "CORE"} continue
+                if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+                set unit [instance_unit [$inst getName]]
+                set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                if {$unit eq "$slice u_rpt_fifo"} {
+                    lappend cells $inst
+                    set fifo_area [expr {$fifo_area + $cell_area}]
+                } elseif {$unit eq "$slice u_est"} {
+                    lassign [$inst getLocation] x y
+                    lassign $est a sx sy
+                    set est [list [expr {$a + $cell_area}] [expr {$sx + $cell_area * $x / $dbu}] [expr {$sy + $cell_area * $y / $dbu}]]
+                }
+            }
+            lassign $est a sx sy
+            if {$fifo_area == 0 || $a == 0} { error "regions: no report FIFO or estimator cells in slice $slice" }
+            set centre_x [expr {($sx / $a + $select_x) / 2}]
+            set centre_y [expr {min(max(($sy / $a + $select_y) / 2, $lower_top), $upper_bottom)}]
+            set need [expr {$fifo_area / $density}]
+            set half [expr {sqrt($need) / 2}]
+            while 1 {
+                set box [list [expr {$centre_x - $half}] [expr {$centre_y - $half}] [expr {$centre_x + $half}] [expr {$centre_y + $half}]]
+                set free [free_rectangles $box $obstacles]
+                if {[rectangles_area $free] >= $need || $half > 1000} break
+                set half [expr {$half + 5.0}]
+            }
+            make_region "report_fifo$slice" $free $cells
+            spread_into $cells $free
+            lappend obstacles {*}$free
+            puts [format "regions: report FIFO of slice %d, %d cells of %.0f um2, in a %.0f um square around (%.0f, %.0f) um" \
+                $slice [llength $cells] $fifo_area [expr {2 * $half}] $centre_x $centre_y]
+        }
     }
 }
 
