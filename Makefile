@@ -46,7 +46,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/inputs.sha
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
 ifeq ($(NETLIST_ECO),1)
 	mv $@ $(SYNTH_DIR)/base.v
-	python3 flow/eco/netlist_patch.py $(SYNTH_DIR)/base.v $@ $(SYNTH_DIR)/eco_pins.txt
+	python3 flow/eco/netlist_patch.py $(SYNTH_DIR)/base.v $@
 endif
 
 # the netlist that the layout starts from: release 1.3's, whose patch the ECO stage applies, or the
@@ -151,7 +151,7 @@ route: $(ROUTE_DIR)/$(DESIGN_TOP).odb
 ECO_DIR    = $(BUILD)/eco
 ECO_INPUTS = $(ROUTE_DIR)/$(DESIGN_TOP).def $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LEFS) $(SRAM_LIBS) tools/tools.mk \
              flow/eco.tcl flow/clock_report.tcl flow/clock_trim.tcl tools/pnr_hooks.tcl flow/extract.tcl flow/extract_corner.tcl flow/slew_check.tcl \
-             flow/antenna_check.tcl $(if $(filter 1,$(NETLIST_ECO)),flow/eco/patch.tcl $(SYNTH_DIR)/eco_pins.txt $(PLACE_DIR)/place.log)
+             flow/antenna_check.tcl $(if $(filter 1,$(NETLIST_ECO)),flow/eco/patch.tcl $(PLACE_DIR)/place.log)
 ECO_KEY    = $(NETLIST_ECO) $(FAST_LIB) $(DONT_USE_CELLS) $(HOLD_DELAY_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
              $(ECO_SLEW_MARGIN) $(ECO_SIGNOFF_SLEW_MARGIN) $(CLOCK_TRIM_CELLS) $(CLOCK_TRIM_MAX_SLEW) $(ECO_SLEW_BUFFER) $(ECO_SLEW_BUFFER_LENGTH) $(ECO_ROUNDS) $(DIODE_CELL) $(ECO_ANTENNA_MARGIN) $(ECO_ANTENNA_BUFFER) $(ROUTE_LAYER_ADJUSTMENTS) \
              $(FILL_CELLS) $(EXTRACTION_RULES) $(VIA_RESISTANCE) $(THREADS) $(ROUTE_THREADS)
@@ -160,7 +160,7 @@ $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN_TOP).odb FORCE
 	$(call content_stamp,$@,$(ECO_INPUTS),$(ECO_KEY))
 
 $(ECO_DIR)/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.sha
-	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ECO_DIR) ECO_PINS=$(SYNTH_DIR)/eco_pins.txt \
+	ROUTE_DB=$(ROUTE_DIR)/$(DESIGN_TOP).odb RESULT_DIR=$(ECO_DIR) \
 	    SCAN_LOG_IN=$(PLACE_DIR)/place.log \
 	    $(call pnr_run,flow/eco.tcl,$(ECO_DIR)/eco.log) \
 	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }

@@ -14,7 +14,7 @@ script instead edits release 1.3's netlist by hand-mapped cells, in each of the 
 
 make equivalence proves the result equal to the current RTL. Every edit must match exactly once
 in each of the three slices, or the script stops.
-Usage: netlist_patch.py IN.v OUT.v [PINS.txt]
+Usage: netlist_patch.py IN.v OUT.v
 """
 
 import re
@@ -104,8 +104,8 @@ def patch_timing(body):
     count = ['\\skip_count[%d] ' % bit for bit in range(3)]
     cells = [
         # abandon = collecting & ~(cfg_enable & ~smp_down)
-        cell('and2b_1', 'eco_skip_enabled', [('A_N', 'smp_down'), ('B', 'cfg_enable'), ('X', 'eco_skip_enabled')]),
-        cell('and2b_1', 'eco_skip_abandon', [('A_N', 'eco_skip_enabled'), ('B', collecting), ('X', 'eco_skip_abandon')]),
+        cell('and2b_1', 'eco_skip_enabled', [('A_N', 'smp_down'), ('B', 'cfg_enable'), ('X', 'eco_skip_enabled_n')]),
+        cell('and2b_1', 'eco_skip_abandon', [('A_N', 'eco_skip_enabled_n'), ('B', collecting), ('X', 'eco_skip_abandon_n')]),
         # skip_count + occasion_skipped, saturated at 7
         cell('ha_1', 'eco_skip_add0', [('A', count[0]), ('B', skipped[0]), ('COUT', 'eco_skip_c1'), ('SUM', 'eco_skip_s0')]),
         cell('fa_1', 'eco_skip_add1', [('A', count[1]), ('B', skipped[1]), ('CIN', 'eco_skip_c1'), ('COUT', 'eco_skip_c2'),
@@ -117,47 +117,16 @@ def patch_timing(body):
         cells.append(cell('or2_1', 'eco_skip_sat%d' % bit,
                           [('A', 'eco_skip_s%d' % bit), ('B', 'eco_skip_s3'), ('X', 'eco_skip_r%d' % bit)]))
         cells.append(cell('mux2_1', 'eco_skip_mux%d' % bit,
-                          [('A0', old_d[bit]), ('A1', 'eco_skip_r%d' % bit), ('S', 'eco_skip_abandon'),
+                          [('A0', old_d[bit]), ('A1', 'eco_skip_r%d' % bit), ('S', 'eco_skip_abandon_n'),
                            ('X', 'eco_skip_d%d' % bit)]))
-    wires = ['eco_skip_enabled', 'eco_skip_abandon', 'eco_skip_c1', 'eco_skip_c2', 'eco_skip_s0', 'eco_skip_s1',
+    wires = ['eco_skip_enabled_n', 'eco_skip_abandon_n', 'eco_skip_c1', 'eco_skip_c2', 'eco_skip_s0', 'eco_skip_s1',
              'eco_skip_s2', 'eco_skip_s3'] + ['eco_skip_r%d' % b for b in range(3)] + ['eco_skip_d%d' % b for b in range(3)]
     return add_cells(body, wires, cells)
-
-
-def port_readers(text, spans):
-    """For each slice, the cells that read slice_timing's smp_down and cfg_enable ports in the
-    netlist given, as 'slice port instance pin' lines: flow/eco/patch.tcl takes the first one of
-    each that the layout still has, to find those ports' nets in the flat database."""
-    bodies = {name: text[start:end] for name, start, end in spans}
-    slice_of_module = {}
-    for match in re.finditer(r'^  (prd_slice\S*) \\g_slice\[(\d)\]\.u_slice  \(', bodies['prd'], re.M):
-        slice_of_module[match.group(1)] = int(match.group(2))
-    lines = []
-    for module, k in sorted(slice_of_module.items(), key=lambda item: item[1]):
-        timing = re.search(r'^  (slice_timing\S*) u_timing \(', bodies[module], re.M)
-        if not timing:
-            raise SystemExit('netlist_patch: no slice_timing in %s' % module)
-        body = bodies[timing.group(1)]
-        for port in ('smp_down', 'cfg_enable'):
-            found = 0
-            for cell_match in re.finditer(r'^  sky130_fd_sc_hd__(\S+) (\S+) \(\n(.*?)\n  \);', body, re.M | re.S):
-                for pin, net in re.findall(r'\.(\w+)\(([^()]*)\)', cell_match.group(3)):
-                    if net == port and pin not in ('X', 'Y', 'Q', 'Q_N', 'COUT', 'SUM', 'HI', 'LO'):
-                        lines.append('%d %s %s %s' % (k, port, cell_match.group(2), pin))
-                        found += 1
-            if not found:
-                raise SystemExit('netlist_patch: nothing reads %s in slice %d' % (port, k))
-    if sorted(slice_of_module.values()) != [0, 1, 2]:
-        raise SystemExit('netlist_patch: slices found: %s' % sorted(slice_of_module.values()))
-    return lines
 
 
 def main():
     source, target = sys.argv[1:3]
     text = open(source).read()
-    if len(sys.argv) > 3:
-        with open(sys.argv[3], 'w') as out:
-            out.write('\n'.join(port_readers(text, split_modules(text))) + '\n')
     patched = {name: 0 for names in SLICE_MODULES.values() for name in names}
     pieces = []
     last = 0

@@ -77,21 +77,6 @@ namespace eval eco_patch {
         foreach {pin net} $pins { attach [pin $cell $pin] $net }
     }
 
-    # the net of a slice_timing port, at the first cell of ECO_PINS that still reads it
-    proc port_net {slice port} {
-        variable names
-        foreach line [split [read [open $::env(ECO_PINS)]] \n] {
-            if {[llength $line] != 4} continue
-            lassign $line k name cell pin
-            if {$k != $slice || $name ne $port} continue
-            set key "g_slice\[$k\].u_slice/u_timing/$cell"
-            if {![dict exists $names $key]} continue
-            set iterm [[dict get $names $key] findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-        }
-        error "eco patch: no cell of slice $slice still reads $port"
-    }
-
     # The next scan input that a net reaches through buffers, inverters and delay cells: a scan flop's SCD, a
     # lockup latch's D or a scan_out port; returns the net that element drives, or a port name.
     proc next_scan_element {net} {
@@ -134,6 +119,8 @@ namespace eval eco_patch {
         error "eco patch: no scan_out within 4000 steps of [$net getName]"
     }
 
+    variable sync [$block findInst {u_ingress/u_smp_down_sync.sync$_DFF_PN0_}]
+    if {$sync eq "NULL"} { error "eco patch: no sample reset synchronizer" }
     variable removed {}
     for {set k 0} {$k < 3} {incr k} {
         set corr "g_slice\[$k\].u_slice/u_corr"
@@ -190,14 +177,15 @@ namespace eval eco_patch {
             lappend old_d [net_of $flop D]
             lappend skipped [net_of [inst "$timing/occasion_skipped\[$bit\]\$_DFFE_PN0P_"] Q]
         }
-        # the nets that slice_timing's cfg_enable and smp_down ports carry, at pins that read them
-        # in release 1.3's netlist (ECO_PINS, from netlist_patch.py)
-        set cfg_enable [port_net $k cfg_enable]
-        set smp_down [port_net $k smp_down]
+        # cfg_enable at the data pin of the slice timing's register of it, and smp_down as the
+        # inverse of the sample reset synchronizer's output: registers, whose pins carry those
+        # signals whatever the layout's repair did to the gates that read them
+        set cfg_enable [net_of [inst "$timing/s1_enable\$_DFFE_PN0P_"] D]
+        set smp_running [net_of $sync Q]
         foreach name {enabled abandon c1 c2 s0 s1 s2 s3 r0 r1 r2 d0 d1 d2} {
-            set n($name) [new_net "${tag}_skip_$name"]
+            set n($name) [new_net "${tag}_skip_${name}_n"]
         }
-        connect [new_cell and2b_1 "${tag}_skip_enabled" $flops] [list A_N $smp_down B $cfg_enable X $n(enabled)]
+        connect [new_cell and2_1 "${tag}_skip_enabled" $flops] [list A $smp_running B $cfg_enable X $n(enabled)]
         connect [new_cell and2b_1 "${tag}_skip_abandon" $flops] [list A_N $n(enabled) B $collecting X $n(abandon)]
         connect [new_cell ha_1 "${tag}_skip_add0" $flops] [list A [lindex $count 0] B [lindex $skipped 0] \
             COUT $n(c1) SUM $n(s0)]
