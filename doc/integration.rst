@@ -8,9 +8,11 @@ uplink controller, which takes its reports. The ports and their rules are in the
 interface document, and the design in the Symira-PRD specification. These notes cover what the
 chip needs to place, connect and time the block.
 
-Every figure below comes from the hand-off build of release 1.3 (``make handoff`` on a clean clone
-of commit 4d41377, whose layout is run f53d byte for byte, recorded with sign-off run signoff-9)
-unless a section names another run; every read-back passed on it. Release 1.2 (commit cd15fda)
+Every figure below comes from the hand-off build of release 1.4 (``make handoff`` on run p2,
+the layout of commit b5485c2, which release 1.3's placement, clock tree and routing (run f53d)
+carry with the functional ECO of the two RTL changes since; sign-off run signoff-10) unless a
+section names another run; every read-back passed on it. Release 1.3 (commit 4d41377) had the same
+outline, pins, straps and clock trees, and its scan chains held three more flip-flops. Release 1.2 (commit cd15fda)
 had a 3,143.18 x 1,974.72 um outline, release 1.1 (commit e371412) one of 3,138.58 x 1,972.00 um
 and release 1.0 (commit 101d25b) one of 3,199.30 x 2,010.08 um, so their pins, straps and
 figures differ.
@@ -205,17 +207,17 @@ and this clock-to-output delay:
      - ``smp_data[0]`` after ``smp_clk`` (ns)
      - ``clk`` to ``rpt_data[0]`` (ns)
    * - ss_100C_1v60
-     - 2.927 to 10.819
-     - 4.038 to 34.620
-     - 6.645
+     - 2.922 to 10.822
+     - 4.041 to 34.622
+     - 6.637
    * - tt_025C_1v80
-     - 1.626 to 10.336
-     - 2.181 to 33.207
-     - 3.597
+     - 1.623 to 10.338
+     - 2.182 to 33.208
+     - 3.593
    * - ff_n40C_1v95
-     - 1.102 to 10.166
+     - 1.100 to 10.166
      - 1.490 to 32.671
-     - 2.330
+     - 2.328
 
 The hold side of each window is large because of the insertion delay. A chip that feeds the
 pins from registers clocked at the pin's own edge, without the balance above, fails hold there.
@@ -281,10 +283,11 @@ Scan
 ====
 
 Every flip-flop is on one of eight chains, from ``scan_in[i]`` to ``scan_out[i]``. In the
-hand-off build each chain holds 2,597 or 2,598 flip-flops (20,779 in all). Where a chain passes from the
-sample clock's tree to the core clock's it holds a lockup latch (``sky130_fd_sc_hd__dlxtn_1``),
-so one tester clock shifts all chains. There are four, ``scan_lockup_2_4``, ``scan_lockup_3_432``,
-``scan_lockup_4_573`` and ``scan_lockup_5_213``.
+hand-off build chains 0, 1, 3, 4 and 6 hold 2,598 flip-flops and chains 2, 5 and 7 hold 2,599
+(20,787 in all). Where a chain passes from the sample clock's tree to the core clock's it holds a
+lockup latch (``sky130_fd_sc_hd__dlxtn_1``), so one tester clock shifts all chains. There are
+four, ``scan_lockup_2_331``, ``scan_lockup_3_247``, ``scan_lockup_4_477`` and
+``scan_lockup_5_167``, on chains 2 to 5.
 
 During shift, ``test_mode`` = 1, ``scan_en`` = 1, and both clock ports carry the same 25 MHz
 tester clock. ``test_mode`` opens the slice clock gates and hands the resets to the pins;
@@ -355,5 +358,5 @@ and 10% on the SRAMs' arcs, early and late (without them, the slow model of eco-
 ``clk`` period of 9.34 ns). The SRAM power behind the IR drop figure is an estimate too (5 mW and
 3 mW a macro, all active).
 
-The slow model gives ``clk`` a minimum period of 9.909 ns, from the session's worst setup slack of
-+0.091 ns with the input drivers left out.
+The slow model gives ``clk`` a minimum period of 9.932 ns, from the session's worst setup slack of
++0.068 ns with the input drivers left out.

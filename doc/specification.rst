@@ -856,7 +856,11 @@ table.
 
 In the release 1.1 layout the placed core is 52.2% full, the band 57.5% and the columns 50.1 to
 52.1%, all under the check's 62% limit for one region. The release 1.3 layout is built from 53%:
-its placed core is 55.5% full, the band 60.6% and the columns 53.3 to 55.9%.
+its placed core is 55.5% full, the band 60.6% and the columns 53.3 to 55.9%. Release 1.4 keeps
+that placement, clock tree and routing: its layout starts from release 1.3's netlist, and the ECO
+stage edits the routed database to the current RTL (42 cells added, the three correlators'
+shift_select[2] registers removed from their scan chains), which the equivalence proof checks
+against the RTL.
 
 Placement regions
 -----------------
@@ -1090,7 +1094,13 @@ shows up in the reports. The model has its own self-test (``model/check_model.py
        cycle after the reset (dropped) and at the 8th edge (accepted)
    * - smp_reset
      - a sample reset alone in mid-traffic, configuration kept, no occasion until a new packet,
-       queued reports delivered, beats on the first and the fourth edge after the reset dropped
+       queued reports delivered, beats on the first and the fourth edge after the reset dropped;
+       then, on another carrier, two starts skipped while reports wait and an occasion that takes
+       their count and is abandoned by a sample reset, whose count the next reported occasion
+       carries
+   * - reenable
+     - a carrier disabled while idle and enabled again with a new SFN; then, on another carrier,
+       the skipped starts of smp_reset with a disable packet abandoning the occasion
    * - random1, random2
      - random configurations and traffic from two seeds
 

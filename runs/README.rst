@@ -510,6 +510,125 @@ typical-only view, so every slack here is an estimate.
      - 1,278 nets over 946 tracks (GRT-1285)
      - not routed; slice 2 spread 0.625 ns after the tree
      - north band 59.5%, column 0 68.1%
+   * - n53
+     - 3729642 (the current RTL synthesized)
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 1,357 nets over 1,150 tracks (GRT-1285)
+     - not routed; tree 5.59 to 5.91 ns
+     - 88,985 synthesized cells
+   * - m1
+     - n53 with ``REPORT_SELECT_AT=mouth``
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 1,311 nets over 1,156 tracks
+     - not routed; tree 6.09 to 6.30 ns
+     - as n53
+   * - m2
+     - m1 with ``REPORT_FIFO_AT=between``
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 12% of the die; 1,482 nets over 1,214 tracks
+     - not routed; tree 6.08 to 6.64 ns
+     - as n53
+   * - v2
+     - n53 with ``COLUMN_UNITS`` for hop schedulers and slice timing
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 12%; 1,821 nets over 1,505 tracks
+     - not routed; tree 6.16 to 6.35 ns
+     - as n53
+   * - v1
+     - v2 with m2's settings
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 15%; 1,592 nets over 1,214 tracks
+     - not routed; tree 5.83 to 6.40 ns
+     - as n53
+   * - a1
+     - n53 with ``UNIT_CENTRES`` (15 units at release 1.3's centroids)
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 25%; 2,393 nets over 1,709 tracks
+     - not routed; tree 4.63 to 4.90 ns
+     - as n53
+   * - a2
+     - a1 for 9 units
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 23%; 2,342 nets over 1,684 tracks
+     - not routed; tree 5.81 to 6.16 ns
+     - as n53
+   * - g1
+     - a1 as a guide only (``UNIT_CENTRES_GUIDE=1``)
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 12%; 625 nets over 512 tracks
+     - not routed; tree 4.56 to 4.98 ns
+     - as n53
+   * - g2
+     - g1 for 9 units, ``REPORT_SELECT_AT=mouth``
+     - clock tree; global route failed
+     - not judged
+     - not judged
+     - not judged
+     - 14%; 1,489 nets over 1,215 tracks
+     - not routed; tree 5.79 to 6.00 ns
+     - as n53
+   * - e1
+     - release 1.3's netlist patched by ``flow/eco/netlist_patch.py``
+     - full flow, GDS
+     - +0.292 (ECO)
+     - 0.00
+     - +0.060 (shift, ff)
+     - none
+     - 0 router; three pins at 3.01 times their slew limit
+     - 91,355 cells, 55.3% of the free core
+   * - e2
+     - e1 with ``CLOCK_TRIM_MAX_SLEW=0.35``
+     - full flow, GDS
+     - +0.303 (ECO)
+     - 0.00
+     - +0.041 (shift, ff)
+     - none
+     - 0 router; insertion 5.690 ns, slice 1 spread 0.537 ns, north band 62.04%: three project checks missed
+     - as e1
+   * - p1
+     - 8247ea3 (its defaults: release 1.3's layout, the ECO stage's patch)
+     - full flow, GDS
+     - +0.086 (ECO)
+     - 0.00
+     - +0.039 (shift, ff)
+     - none
+     - 0 router; every clock budget and the floorplan check met; make equivalence INCONCLUSIVE
+       after 924 s, from a wrong smp_down net in the patch
+     - 91,355 synthesized cells (patched), 55.5% of the free core, 6.09 mm2 die
+   * - p2
+     - b5485c2 (its defaults)
+     - full flow, GDS; hand-off views
+     - +0.068 (ECO)
+     - 0.00
+     - +0.042 (shift, ff)
+     - none
+     - 0 router; every clock budget and the floorplan check met; make equivalence and the
+       sign-off's equiv and rtl checks pass; every hand-off read-back passed
+     - as p1
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.

@@ -852,3 +852,125 @@ So none of the eight closes slice 2's spread at the route stage, where f57d's 0.
 gate. The four new settings (``CLOCK_TRUNK_MIN_SPAN``, ``CLOCK_GATE_SPLIT_SPAN``, ``COLUMN_UNITS``
 and ``NORTH_BAND_DENSITY`` read as a fraction) stay off in the release flow, which they leave
 unchanged. Release 1.3 stays at 53%.
+
+
+Release 1.4: the RTL mend laid out as a functional ECO of release 1.3
+=====================================================================
+
+Two RTL changes after release 1.3 (commit 3729642): the correlator's product shift stops at 21
+from 8 repetitions, and an abandoned occasion's skipped count goes back to the skip counter. Each
+run below starts from commit 3729642's RTL and the 53% outline of release 1.3, with the release
+flow's settings unless the row says otherwise. Slack is the route stage's or, for the full runs,
+the ECO stage's at ss; the latency is the tree builder's report (CTS-0901) at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 16 18 18
+
+   * - Run
+     - Netlist and settings
+     - Tree latency (ns)
+     - Global route
+     - Outcome
+   * - n53
+     - the current RTL synthesized: 88,985 cells (release 1.3: 91,316)
+     - 5.59 to 5.91
+     - failed: 8% of the die over, 1,357 nets over 1,150 tracks into the north-east
+     - not routed
+   * - m1
+     - n53, ``REPORT_SELECT_AT=mouth``
+     - 6.09 to 6.30
+     - failed: 1,311 nets over 1,156 tracks
+     - not routed
+   * - m2
+     - m1, ``REPORT_FIFO_AT=between``
+     - 6.08 to 6.64
+     - failed: 12% over, 1,482 nets over 1,214 tracks into the south half
+     - not routed
+   * - v2
+     - n53, ``COLUMN_UNITS`` for the three hop schedulers and slice timing units
+     - 6.16 to 6.35
+     - failed: 12% over, 1,821 nets over 1,505 tracks
+     - not routed
+   * - v1
+     - v2 with m2's settings
+     - 5.83 to 6.40
+     - failed: 15% over, 1,592 nets over 1,214 tracks
+     - not routed
+   * - a1
+     - n53, ``UNIT_CENTRES``: slice timing, hop scheduler, correlator, estimator and report FIFO
+       of each slice in compact regions at their centroids in release 1.3's placement
+     - 4.63 to 4.90
+     - failed: 25% over, 2,393 nets over 1,709 tracks
+     - not routed
+   * - a2
+     - a1 for slice timing, hop scheduler and correlator only
+     - 5.81 to 6.16
+     - failed: 23% over
+     - not routed
+   * - g1
+     - a1's points as a guide only (``UNIT_CENTRES_GUIDE=1``): the cells moved there ahead of scan
+       stitching, no regions
+     - 4.56 to 4.98
+     - failed: 12% over, 625 nets over 512 tracks round slice 2's upper channel
+     - not routed
+   * - g2
+     - g1 for a2's units, ``REPORT_SELECT_AT=mouth``
+     - 5.79 to 6.00
+     - failed: 14% over
+     - not routed
+   * - e1
+     - release 1.3's netlist with ``flow/eco/netlist_patch.py`` (91,355 cells), full flow
+     - 4.89 to 5.18
+     - routed
+     - setup +0.292 ns, hold +0.060 ns; three pins at 3.01 times their slew limit
+   * - e2
+     - e1 with ``CLOCK_TRIM_MAX_SLEW=0.35``
+     - as e1
+     - routed
+     - setup +0.303 ns, hold +0.041 ns, slew clean; insertion 5.690 ns at ss (5.5), slice 1
+       spread 0.537 ns (0.50), north band 62.04% full (62%)
+   * - p1
+     - release 1.3's layout (its netlist, ``NETLIST_ECO=1``) with ``flow/eco/patch.tcl`` in the
+       ECO stage (commit 8247ea3)
+     - 4.41 to 4.77 (release 1.3's tree)
+     - release 1.3's routes, 316 nets routed again
+     - setup +0.086 ns, hold +0.039 ns (shift, ff), slew clean, 0 router violations; every clock
+       budget and the floorplan check met; make equivalence INCONCLUSIVE
+   * - p2
+     - p1 with the patch's smp_down taken at the synchronizer (commit b5485c2)
+     - as p1
+     - as p1
+     - setup +0.068 ns, hold +0.042 ns (shift, ff), slew clean, 0 router violations; every clock
+       budget and the floorplan check met; make equivalence passes in 120 s
+
+A fresh synthesis of the current RTL came out 2,331 cells smaller than release 1.3's netlist,
+most of it in the three FFTs, whose RTL did not change (430 to 670 cells each). From it the first
+global placement put the units elsewhere: the three hop schedulers at the die's two ends (slice
+1's at x = 330 um, in slice 0's column), slice 1's timing unit in slice 2's column, and the report
+FIFOs of slices 0 and 2 in the north band, where scan stitching by location kept them. The select
+of the report arbiter, centred at slice 2's FIFO height clamped into the middle band, then sat at
+y = 918 um rather than release 1.3's 1,103 um, so the FIFOs' words ran up into the band and down
+again to the select before climbing to the pins. Neither placing the select and the FIFOs where
+release 1.3 had them (m1, m2) nor binding the strays to their columns (v1, v2) routed. Compact
+regions at release 1.3's unit centroids brought the tree's latency back (a1: 4.63 to 4.90 ns) but
+packed the channels (25% of the die over). Moving the cells there only ahead of scan stitching
+(g1) came closest, with the overflow left round slice 2's upper channel.
+
+Release 1.3's netlist with the two changes made by hand (42 cells, three registers fewer, proved
+equal to the current RTL) placed close to release 1.3 in slices 0 and 2 but not in slice 1, and
+routed (e1, e2). Its route stage had trimmed smp_clk's root buffer, on a 568 um net, to a
+clkbuf_1, which left three pins at 3.01 times their slew limit; the trims now keep the slew at
+their buffer's loads within 0.35 ns (``CLOCK_TRIM_MAX_SLEW``). e2 still missed three of the
+project's checks that release 1.3 meets. So release 1.4 keeps release 1.3's layout whole: the
+layout starts from release 1.3's netlist, whose placement came out byte-identical to f53d's, and
+the ECO stage makes the two changes on the routed database before its repair rounds (p1, p2).
+
+On p1 make equivalence ended INCONCLUSIVE after 924 s with 1,014 registers without a partner. The
+patch had taken smp_down at a gate that read it in release 1.3's netlist (slice 0's ``_0747_``),
+but the layout's repair had since fed that gate from slice 1's inverted copy, so slice 0's abandon
+term read the inverse. From commit b5485c2 the patch takes cfg_enable at the data pin of the slice
+timing's register of it and the sample side's running state at the synchronizer's output register,
+which no repair changes. On p2 make equivalence passes in 120 s, and the sign-off's equiv check
+(final netlist against the patched one) and rtl check pass. p2's ECO figures (setup +0.068 ns,
+hold +0.042 ns) are within 25 ps of f53d's (+0.091, +0.040).
