@@ -82,8 +82,8 @@ exactly where the LEF obstructs them, which the GDS read-back checks, so nothing
 drawn on met5 over the outline.
 
 The sign-off holds the block's static IR drop to 3% of each rail, measured from the strap ends,
-with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.3's layout
-(signoff-9) it reads 1.18% (21.2 mV) on VPWR and 1.03% (18.6 mV) on VGND with 199 mW, at slice
+with every SRAM at its estimated power (5 mW per 512x32, 3 mW per 256x32). On release 1.4's layout
+(signoff-10) it reads 1.18% (21.2 mV) on VPWR and 1.03% (18.6 mV) on VGND with 199 mW, at slice
 1's lower accumulator banks, the farthest point from the north edge. The chip's own drop up to the strap ends adds to this and must be budgeted at the chip level.
 
 

@@ -629,6 +629,15 @@ typical-only view, so every slack here is an estimate.
      - 0 router; every clock budget and the floorplan check met; make equivalence and the
        sign-off's equiv and rtl checks pass; every hand-off read-back passed
      - as p1
+   * - p2, signoff-10
+     - b5485c2 (clean clone; p2 byte for byte)
+     - full flow, GDS; whole sign-off run (SIGNOFF OPEN, die area listed)
+     - +0.067
+     - 0.00
+     - +0.001 (shift, ff)
+     - none
+     - 0 router; DRC and LVS clean; every clock budget met (insertion 5.244 ns ss, 1.880 ns ff)
+     - 91,340 synthesized cells (sign-off's count), 6.09 mm2 die
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -659,3 +668,8 @@ in `signoff-9.rst <signoff-9.rst>`_; ``layout.png`` and ``clock_tree.png`` are n
 The runs after release 1.3 (the tree builder's skew limit, the 57% outline and the tries on slice
 2's clock spread) are in `closure.rst <closure.rst>`_ and `floorplan.rst <floorplan.rst>`_; none of
 them changes release 1.3.
+Release 1.4's runs (n53 to g2 on a fresh synthesis of the mended RTL, e1 and e2 on release 1.3's
+netlist patched, p1 and p2 with the ECO stage's patch on release 1.3's layout) are in
+`closure.rst <closure.rst>`_, section "Release 1.4", and its verdict, signoff-10 on a clean clone
+of b5485c2, in `signoff-10.rst <signoff-10.rst>`_. ``layout.png`` is now release 1.4's layout,
+drawn from p2; ``clock_tree.png`` stays release 1.3's, whose clock tree release 1.4 keeps.

@@ -9,79 +9,110 @@ and fifteen SRAM macros, at 100 MHz on the slow corner.
 
 ![routed layout](runs/layout.png)
 
-The routed layout of release 1.3 (run f53d, rebuilt byte for byte by the clean clone of commit
-4d41377 that ran signoff-9), each unit's cells in one colour in every slice and the SRAMs tinted
-by slice: three slice columns west to east, with the tone store beside the symbol buffer and the
+The routed layout of release 1.4 (run p2, rebuilt byte for byte by the clean clone of commit
+b5485c2 that ran signoff-10): release 1.3's layout (run f53d) with the functional ECO of the two
+RTL changes since, each unit's cells in one colour in every slice and the SRAMs tinted by slice: three slice columns west to east, with the tone store beside the symbol buffer and the
 third accumulator bank in the upper row and two accumulator banks in the lower row; the report
 arbiter's stages and select as the red block in the band between the rows below slice 2's upper
 channel, and its port registers in one row under the report pins; all 221 pins on the north edge;
 met5 power straps across the die. The top of its `clk` tree, levels 1 to 9 below the pin from
 blue to red with the clock gates as large dots, is `runs/clock_tree.png`.
 
-**The design is not signed off.** Release 1.3 is commit 4d41377. On a clean clone of it, with
-`build/` empty, `make signoff SIGNOFF_ARGS=--record` ran signoff-9, which rebuilt run f53d byte
-for byte and ended SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop, gatesim,
-equivalence, mutants, antenna, electrical and slack, and the die-area goal is open (listed). The
-release-bar run (`signoff run signoff/prd.toml --release`) ended SIGNOFF FAIL on the die area
-alone, with 28 checks passed. The project's
-own checks in the same `make signoff` call all passed, the floorplan check and every clock budget
-among them. The one open item is in `signoff/pending` with its figure.
+**The design is not signed off.** Release 1.4 is commit b5485c2. On a clean clone of it, with
+`build/` empty, `make signoff SIGNOFF_ARGS=--record` ran signoff-10, which rebuilt run p2 byte for
+byte and ended SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop, gatesim, equivalence,
+rtl, mutants, antenna, electrical and slack, and the die-area goal is open (listed). The project's
+own checks in the same `make signoff` call all passed, the floorplan check, every clock budget,
+the weak-preamble run and the equivalence proof among them. The release-bar run was not made this
+round; it fails on the die area alone, which is listed in `signoff/pending` with its figure.
+
+Release 1.4 mends two design faults of release 1.3 (commit 3729642): from 16 repetitions on, a
+weak preamble's products rounded to zero, since the correlator's shift grew with the repetition
+count, and starts skipped before an occasion that was then abandoned never reached the skipped
+field. Its layout is release 1.3's, edited by a scripted ECO stage (below).
 
 ## Targets and results
 
-Every figure is release 1.3's and comes from signoff-9 and the project's checks in the same
-`make signoff` call, on the clean clone of commit 4d41377 (runs/signoff-9.rst), unless the row
+Every figure is release 1.4's and comes from signoff-10 and the project's checks in the same
+`make signoff` call, on the clean clone of commit b5485c2 (runs/signoff-10.rst), unless the row
 names another run. Slack and power figures rest on the SRAMs' typical-only view and are
 estimates.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup +0.093 ns at ss (func), every mode and corner met; the worst path is inside slice 0's correlator | met |
-| Hold | no negative slack, ss to ff | +0.002 ns worst (shift, ff, from `scan_in[5]`) | met |
-| Size | about 86,000 cells, 15 SRAMs | 91,301 synthesized cells, 15 SRAMs | met |
-| Outline | 1.6:1, long edge north, at most 5.96 mm2 (the specification's goal) | 3,114.2 x 1,955.7 um, 6.09 mm2 (release 1.2: 6.21, release 1.0: 6.43) | open (listed) |
+| Core clock | 100 MHz at ss_100C_1v60, 0.3 ns uncertainty, 5% OCV | setup +0.067 ns at ss (func), every mode and corner met; the worst path is inside slice 0's correlator | met |
+| Hold | no negative slack, ss to ff | +0.001 ns worst (shift, ff, from `scan_in[6]`) | met |
+| Size | about 86,000 cells, 15 SRAMs | 91,340 synthesized cells (release 1.3's netlist with the ECO's 42 cells, three registers fewer), 15 SRAMs | met |
+| Outline | 1.6:1, long edge north, at most 5.96 mm2 (the specification's goal) | 3,114.2 x 1,955.7 um, 6.09 mm2, as release 1.3 (release 1.2: 6.21, release 1.0: 6.43) | open (listed) |
 | Starting utilization | 56%, whole core and each region | outline built from 53%; 55.5% of the free core after placement, which the floorplan check takes (within 2 points) | met |
 | Pins | every interface on the north edge, in order | 221 pins on the north edge in the pin-order file's order | met |
 | Routing layers | signals on met1 to met4, met5 power only | so; 0 router violations; DRC and LVS clean | met |
 | Static IR drop | 3% per rail | 1.18% (21.2 mV) on VPWR and 1.03% (18.6 mV) on VGND, at slice 1's lower accumulator banks (an estimate: the SRAMs' power is their typical view's) | met |
-| Power | reported | 199.0 mW on the workload at tt (an estimate) | reported |
-| Report latency | at most 4,000 cycles | 3,740 cycles (3,742 with the IHP mapping) | met |
+| Power | reported | 199.1 mW on the workload at tt (an estimate) | reported |
+| Report latency | at most 4,000 cycles | 3,740 cycles with either mapping at 100 MHz (3,742 in the IHP configuration's bench at 125 MHz) | met |
 | Lost beats | 0 at full rate | 0 | met |
-| Scan | full scan, eight chains | 8 chains of 2,598 or 2,599 flip-flops with four lockup latches; shift simulation passes | met |
+| Scan | full scan, eight chains | 8 chains of 2,598 or 2,599 flip-flops (20,787) with four lockup latches; shift simulation passes | met |
 | Antennas | no violation | none in the sign-off's reading | met |
 | Slew | Liberty's and 1.0 ns | no pin over the limit in the sign-off's reading | met |
-| Clock tree budgets | specification's clocking section | insertion 5.246 ns at ss (5.5) and 1.879 ns at ff (2.2); slice spreads 0.443, 0.390, 0.381 ns (0.50); SRAM pins within 0.266 ns (0.30); port spreads 0.071 and 0.079 ns (0.10) | met |
-| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 106,210 cells, no unmapped instance; worst slack -1.70 ns at the slow corner (ideal clocks, no repair) in the FFT twiddle multiplier | met (no unmapped instance); the slack is reported, not a target |
-| Both memory mappings | every report in the same cycle | all 12 runs pass on both mappings | met |
+| Clock tree budgets | specification's clocking section | insertion 5.244 ns at ss (5.5) and 1.880 ns at ff (2.2); slice spreads 0.418, 0.394, 0.376 ns (0.50); SRAM pins within 0.263 ns (0.30); port spreads 0.071 and 0.069 ns (0.10) | met |
+| IHP reference | synthesizes with its own macros at 8.0 ns, no unmapped instance | 106,320 cells, no unmapped instance; worst slack -1.79 ns at the slow corner (ideal clocks, no repair) in the FFT twiddle multiplier | met (no unmapped instance); the slack is reported, not a target |
+| Both memory mappings | every report in the same cycle | all 12 runs and the weak-preamble run pass on both mappings | met |
+| Weak preamble | specification's Test plan: amplitude 570 reads timing 10 and its phase within 41/4,096 turn at 8 and at 128 repetitions | `make weak-run`: timing 10, phase 482 (5/4,096 turn off) at both counts, power fields 3 and 885, both mappings | met |
+| Skipped starts | interface's Report word: counted up to the next reported occasion | reenable and smp_reset: skipped = 2 after an occasion abandoned by a disable packet or a sample reset | met |
 
 ## Status
 
 Closed:
 
 - The full-size RTL of every unit and both memory mappings. RTL freeze holds from commit
-  8747955; four later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
+  8747955; five later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
   failing bench run; ab886e9, the report path's retiming, from the w53 timing report; 8eda42a,
-  the report arbiter's grant, from signoff-8's worst path).
+  the report arbiter's grant, from signoff-8's worst path; 3729642, two faults found at the ports
+  of release 1.3, each with a bench case that fails before the change).
+- The correlator's product shift (3729642): 18 + min(log2 Nrep, 3), so that from 8 repetitions on
+  more repetitions only add products of the same rounding. A weak noiseless UE (amplitude 570)
+  reads timing 10 and phase 5/4,096 turn off at 8 and at 128 repetitions, where release 1.3 read
+  timing 11 and 124/4,096 off at 128. The specification's Correlator section gives the amplitude
+  range at each repetition count from `model/scaling_table.py`: timing right from amplitude 200,
+  phase within 43/4,096 turn from 300 up to the first saturated bin (at 2,500 for 128 repetitions,
+  6,000 for 16), and up to 54/4,096 off above it.
+- The skipped count of an abandoned occasion (3729642): on a disable packet or a sample reset while
+  collecting, the occasion's count goes back to the skip counter, so the next reported occasion
+  carries it. The reenable and smp_reset cases end with that scenario, and fail on release 1.3's
+  RTL with both memory mappings.
+- Release 1.4's layout (8247ea3, b5485c2): release 1.3's netlist edited to the current RTL
+  (`flow/eco/netlist_patch.py`, proved equal to the RTL) is what the sign-off takes as
+  synthesized, and the ECO stage makes the same edits on release 1.3's routed database
+  (`flow/eco/patch.tcl`). signoff-10's equiv check proves the final netlist equal to the patched
+  one, and `make equivalence` the final netlist equal to the RTL (114 s). A fresh synthesis of the
+  current RTL placed far from release 1.3 and did not route in nine runs (runs/closure.rst,
+  "Release 1.4").
 - The report arbiter's grant (8eda42a): searched a cycle ahead and registered as one select line
   per stage entry, so that the word at the port is a one-hot AND-OR of the entries. The report
   trace of all twelve bench runs on both mappings is the same, cycle for cycle, as before the
-  change; the locked bench passes unchanged (3,740 and 3,742 cycles, 0 lost beats); equivalence,
+  change; the locked bench passes unchanged (3,740 cycles, and 3,742 in the IHP configuration's bench
+  at 125 MHz; 0 lost beats); equivalence,
   gatesim, coverage (lines 98.3%, branches 95.8%), mutants, the long run and the IHP reference
   synthesis pass on it. `make report-mutants` (in CI and `make signoff`) runs the report path's
   unit bench on 35 mutated arbiters: 34 fail it, and the one left is listed as equivalent.
 - Two benches for the mutants that survived release after release, as extra benches of the
   sign-off: `prd_clock_gate_tb` (slice clocks held off in `func` with the slices unconfigured, and
   pulsing in shift) catches mutant 20, and `prd_reset_tb` (core resets in mid-occasion) catches
-  mutant 28. In signoff-9's mutant run 29 of 30 mutants are caught.
+  mutant 28. signoff-10's mutant check passes; at the release bar, which counts the design's own
+  bench alone, 27 of 30 are caught (survivor 25 named) and 19 of 20 in control logic (survivor 96).
 - The outline at 53% (6.09 mm2, from 6.21), with the report arbiter's stages, grant and select
   below the middle of the report pins and only its port registers under them, derived from the
   tracks of the channel that its word climbs (runs/floorplan.rst), and the arbiter's clock on
   taps of its own (runs/closure.rst).
 - The flow from synthesis through placement, clock tree, routing, a scripted ECO stage and the
-  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (f53d and signoff-9).
+  GDS, rebuilt byte for byte from a clean clone at a fixed thread count (p2 and signoff-10; f53d
+  and signoff-9 for release 1.3).
 - Every clock tree budget of the specification at the routed design (`make clock-budgets`), with
   new trims for early SRAM clock pins, the ingress port registers and the report port chains.
-- The hand-off views (`make handoff`), each read back (doc/integration.rst, runs/signoff-9.rst).
+- The hand-off views (`make handoff` on p2 in the working folder, whose files the clean clone
+  rebuilt byte for byte), each read back (doc/integration.rst).
+- The interface document's four gaps (95ab0d2): an occasion past its last beat finishes, strict
+  round-robin at the report port, when a slice counts as busy, a presented report word held.
 
 Open, each listed in `signoff/pending` with its cause:
 
@@ -106,33 +137,62 @@ Open, each listed in `signoff/pending` with its cause:
 
 Open, and not a sign-off item:
 
-- Hold closes with +0.002 ns in shift at ff, from `scan_in[5]` into an ingress FIFO register,
-  where the ECO stage read +0.040 ns for that mode. Traced after release 1.3: the ECO stage times
+- Hold closes with +0.001 ns in shift at ff in release 1.4 (from `scan_in[6]` into slice 2's hop
+  scheduler), where the ECO stage read +0.042 ns for that mode; release 1.3 closed with +0.002 ns
+  from `scan_in[5]`. Traced after release 1.3: the ECO stage times
   all four scenes in one session, so the shift mode's input delays count from one register pin,
   picked at one corner (`g_slice[1].u_slice/u_timing/sym_wr_data[10]`, 1.757 ns at ff), where the
   sign-off picks a pin at each corner's mean (1.692 ns at ff). On f53d's ECO database the one
   session reads that path at +0.066 ns and a session with the shift mode alone at +0.002 ns, as
   the sign-off does. The flow's hold on port paths at ff is therefore about 0.065 ns too kind; it
-  is not changed in this round, since the change would move the release layout.
-- Setup closes with +0.093 ns at ss, in slice 0's correlator. The correlator's and the
+  is not changed in release 1.4 either, since the change would move release 1.3's layout, which
+  release 1.4 keeps.
+- Setup closes with +0.067 ns at ss, in slice 0's correlator. The correlator's and the
   estimator's paths are the ones that a denser outline breaks first (runs/floorplan.rst).
-- At the release bar only the design's own bench counts, so mutants 20, 25 and 28 still survive
-  there (27 of 30 caught, against the 85% bar); 20 and 28 are caught by the new extra benches,
-  and 25 only by `make estimator-probe`.
+- At the release bar only the design's own bench counts: 27 of 30 mutants are caught there
+  (90%, against 85%). signoff-10 names survivor 25, which only `make estimator-probe` catches, and
+  survivor 96 in control logic (19 of 20); in release 1.3 mutants 20 and 28 survived it as well,
+  and are caught by the extra benches `prd_clock_gate_tb` and `prd_reset_tb`.
 - The trial global route's setup figure reads far worse than the route stage's on the same
   arrangement (t53f: -2.38 against -0.45 ns); the cause was not traced, and the full runs decided.
 - The records of the first outline trials on the retimed RTL of release 1.2 (x50 to x58s, eco-9)
   keep only their figures, since the branch that held them was not kept.
 - The layout tool's antenna check and OpenROAD's, which the sign-off runs, read nets into the
   SRAM inputs differently; the ECO stage runs both, and the cause was not found.
-- The rtl check of the sign-off rests 1,343 of 63,311 compare points on 20,000 random cycles,
+- The rtl check of the sign-off rests 1,345 of 63,302 compare points on 20,000 random cycles,
   not on a proof, and its DRC does not check density.
+- The layout depends on release 1.3's netlist: the current RTL synthesized afresh did not route
+  in this flow (nine runs, runs/closure.rst). A later RTL change needs another functional ECO or a
+  flow that places a fresh synthesis as well as release 1.3's.
+- Weak preambles below amplitude 300: the product shift still grows from 1 to 8 repetitions, so
+  in the noiseless table 1 and 2 repetitions read some phases right from amplitude 200 and 250
+  that 4 and more repetitions read more than 41/4,096 turn off; at 400 and 260 Hz, 8 repetitions
+  read 35/4,096 and 16 or more 42 to 43/4,096. The specification's Correlator section states these
+  limits; from 300 up, to the first saturation, every count reads within 43/4,096.
+- The release-bar run was not made for release 1.4 (time); it would fail on the die area alone.
 - CI failed on the landing of fea320e, in its cases check alone: `tests/cases/report_mutants/`
   (the report path's mutations, written by hand) is no output of the case generator, and the check
   compared the folder lists. Commit 495e9dc names it as hand-written; CI on a clean clone of
   495e9dc then passed all 20 steps in 26 minutes, and on a clean clone of c94b9e9, on a replaced
   machine, in 22 minutes, with the release layout's ECO figures unchanged (setup +0.091 ns at ss,
   hold +0.040 ns in shift at ff, as f53d).
+
+## Release 1.4
+
+Release 1.4 is commit b5485c2: the RTL mends (3729642, daab0b3), the interface document's gaps
+(95ab0d2) and the layout by functional ECO (8247ea3, b5485c2). On a clean clone of it, with
+`build/` empty, in one session:
+
+- `make signoff SIGNOFF_ARGS=--record` rebuilt run p2 byte for byte (the patched netlist, final
+  DEF and final netlist digests equal p2's) and ran signoff-10, which rewrote `runs/signoff.csv`
+  and ended SIGNOFF OPEN, with the die area open. Every project check ran in the same call and
+  passed: the IHP configuration's design, bench and size, the floorplan check, the clock budgets,
+  scan shift, the four-state check, the same-cycle comparison, the long run, the weak-preamble
+  run, the report path's unit bench and its mutants, the estimator probe bench and equivalence.
+  None was run by hand (runs/signoff-10.rst).
+- `make handoff` ran on p2 in the working folder, whose files the clone rebuilt byte for byte, and
+  passed every read-back; the integration notes were written from it. It was not run on the
+  clone.
 
 ## Release 1.3
 
@@ -189,6 +249,16 @@ a cache folder.
 
 `make ci` is the test command: the model's self-test, the regeneration of the cases, the sign-off
 function checks (bench, coverage, mutants) for both kits, the same-cycle comparison, the
-four-state check, the long run, the report path's unit bench and its mutants, the estimator probe bench, the flow at full size through the GDS, the early sign-off run on
-the placed design, the floorplan check, the scan shift and four-state checks on the final netlist,
-the equivalence proof, and the sign-off layout and timing checks.
+four-state check, the long run, the weak-preamble run (`make weak-run`: one weak UE at 8 and at 128
+repetitions, both memory mappings), the report path's unit bench and its mutants, the estimator
+probe bench, the flow at full size through the GDS, the early sign-off run on the placed design,
+the floorplan check, the scan shift and four-state checks on the final netlist, the equivalence
+proof, and the sign-off layout and timing checks.
+
+The layout's netlist is release 1.3's RTL synthesized (`flow/eco/base/` keeps its correlator and
+slice timing unit), made equal to the current RTL by `flow/eco/netlist_patch.py`; that patched
+netlist is the one that the sign-off takes as synthesized. The layout itself starts from the
+unpatched netlist, so that its placement, clock tree and routing are release 1.3's, and the ECO
+stage makes the same edits on the routed database (`flow/eco/patch.tcl`). `make equivalence`
+proves the final netlist equal to the current RTL. `NETLIST_ECO=0` lays out the current RTL
+synthesized afresh instead, which did not route (runs/closure.rst, "Release 1.4").
