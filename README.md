@@ -166,10 +166,14 @@ Open, and not a sign-off item:
   flow that places a fresh synthesis as well as release 1.3's.
 - Weak preambles below amplitude 300: the product shift still grows from 1 to 8 repetitions, so
   in the noiseless table 1 and 2 repetitions read some phases right from amplitude 200 and 250
-  that 4 and more repetitions read more than 41/4,096 turn off; at 400 and 260 Hz, 8 repetitions
+  that 4 and more repetitions read more than 41/4,096 turn off, and 4 repetitions read the timing
+  right from 150 where the others need 200 (all with a power field of 0, so never detected); at 400 and 260 Hz, 8 repetitions
   read 35/4,096 and 16 or more 42 to 43/4,096. The specification's Correlator section states these
   limits; from 300 up, to the first saturation, every count reads within 43/4,096.
 - The release-bar run was not made for release 1.4 (time); it would fail on the die area alone.
+- CI (`.ci/run` with an empty HOME) on a clean clone of a4e1c72, which builds release 1.4's files,
+  passed all 21 steps in 22 minutes, the weak-preamble run among them; its layout was p2 byte for
+  byte (final DEF digest ``bf874f0d3930c8d0...``), with setup +0.068 ns at the ECO stage.
 - CI failed on the landing of fea320e, in its cases check alone: `tests/cases/report_mutants/`
   (the report path's mutations, written by hand) is no output of the case generator, and the check
   compared the folder lists. Commit 495e9dc names it as hand-written; CI on a clean clone of
