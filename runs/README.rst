@@ -638,6 +638,16 @@ typical-only view, so every slack here is an estimate.
      - none
      - 0 router; DRC and LVS clean; every clock budget met (insertion 5.244 ns ss, 1.880 ns ff)
      - 91,340 synthesized cells (sign-off's count), 6.09 mm2 die
+   * - p2, signoff-11 (release bar)
+     - design files of 5477614, working folder (p2's build)
+     - whole sign-off run with ``--release`` (SIGNOFF FAIL on the listed die area alone; record
+       check passed)
+     - +0.067
+     - 0.00
+     - +0.001 (shift, ff)
+     - none
+     - as signoff-10; mutants 27 of 30 and 19 of 20 in control logic
+     - as signoff-10
 
 ``place-1`` to ``place-3`` are described in `placement.rst <placement.rst>`_. The layout picture
 of ``place-3`` is ``place.png``, a reduced copy of the one that ``make picture`` writes.
@@ -671,5 +681,6 @@ them changes release 1.3.
 Release 1.4's runs (n53 to g2 on a fresh synthesis of the mended RTL, e1 and e2 on release 1.3's
 netlist patched, p1 and p2 with the ECO stage's patch on release 1.3's layout) are in
 `closure.rst <closure.rst>`_, section "Release 1.4", and its verdict, signoff-10 on a clean clone
-of b5485c2, in `signoff-10.rst <signoff-10.rst>`_. ``layout.png`` is now release 1.4's layout,
+of b5485c2, in `signoff-10.rst <signoff-10.rst>`_, and its release-bar run, signoff-11, in
+`signoff-11.rst <signoff-11.rst>`_. ``layout.png`` is now release 1.4's layout,
 drawn from p2; ``clock_tree.png`` stays release 1.3's, whose clock tree release 1.4 keeps.
