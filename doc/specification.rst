@@ -294,9 +294,10 @@ magnitude T a bin's parts stay within (2 Nrep - 1)(2\ :sup:`11` (T / 2\ :sup:`15
 repetitions, 16,500 at 32, 11,600 at 64 and 8,192 at 128. A tone is about 5 A for a preamble of
 amplitude A per sample and antenna, since a group sums five symbols.
 
-The model's ``scaling_table.py`` reads one noiseless UE at delay 10 (format 0, the four antennas at
-equal amplitude and random phases, offsets of -250, -200, 0, 85, 150 and 260 Hz, amplitudes 100 to
-6,000). Its output, with the phase error in 1/4,096 turn:
+The model's ``scaling_table.py`` reads 40 noiseless UEs at delay 10 in format 0: candidate 4 of
+cell 356, and 39 UEs that each draw a cell ID, a candidate and four antenna phases, the antennas
+at equal amplitude, with offsets of -250, -200, 0, 85, 150 and 260 Hz and amplitudes 100 to 6,000.
+Its output, the worst over the 40 UEs, with the phase error in 1/4,096 turn:
 
 .. list-table::
    :header-rows: 1
@@ -311,67 +312,69 @@ equal amplitude and random phases, offsets of -250, -200, 0, 85, 150 and 260 Hz,
      - worst phase error saturated
    * - 1
      - 18
-     - 200
-     - 200
+     - 300
+     - 300
      - none
-     - 12 / 4
+     - 21 / 5
      - \-
    * - 2
      - 19
-     - 200
-     - 250
+     - 300
+     - 300
      - none
-     - 15 / 5
+     - 22 / 5
      - \-
    * - 4
      - 20
-     - 150
+     - 300
      - 300
      - none
-     - 29 / 12
+     - 39 / 12
      - \-
    * - 8
      - 21
-     - 200
      - 300
+     - 570
      - none
-     - 35 / 17
+     - 50 / 20
      - \-
    * - 16
      - 21
-     - 200
+     - 300
      - 570
      - 6,000
-     - 43 / 15
+     - 47 / 20
      - 1
    * - 32
      - 21
      - 200
      - 570
      - 5,000
-     - 43 / 16
-     - 32
+     - 47 / 18
+     - 39
    * - 64
      - 21
      - 200
      - 570
      - 3,500
-     - 42 / 16
-     - 52
+     - 44 / 17
+     - 71
    * - 128
      - 21
      - 200
      - 570
      - 2,500
-     - 42 / 16
-     - 54
+     - 44 / 17
+     - 66
 
-So at every repetition count the timing holds from amplitude 200 up, saturated or not, and the phase
-holds within 43/4,096 turn from amplitude 300 up to the first saturation, and within 17/4,096 from
-570. Above the first saturation the phase reads up to 54/4,096 turn off. Below amplitude 300 the
-smaller shift of 1 and 2 repetitions still reads some phases right (from 200 and 250) that 4 and
-more repetitions read more than 41/4,096 off. With noise the rounding of each product is dithered
-and these limits move.
+So for these UEs the timing holds from amplitude 300 up at every repetition count, saturated or
+not, and the phase holds within 50/4,096 turn from 300 up to the first saturation, and within
+20/4,096 from 570. Above the first saturation the phase reads up to 71/4,096 turn off. Below 300
+the timing or the phase is wrong for some UEs at every count. Up to 16 repetitions every such
+wrong reading (amplitudes 150 to 250) has a power field of 0, so only a threshold of 0 reports it;
+from 32 on they reach power fields up to 30 (amplitude 250, 128 repetitions). The bounds are the
+worst of these 40 draws, not a bound over every cell, candidate and channel. With noise the
+rounding of each product is dithered and these limits move.
 
 Accumulator
 -----------

@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
-"""Amplitude range in which one noiseless UE reads right, at each repetition count.
+"""Amplitude range in which noiseless UEs read right, at each repetition count.
 
-For every repetition count, frequency offset and amplitude (per sample and antenna, equal on the
-four antennas, random fixed phases), one format 0 occasion of one UE at delay 10 goes through
-process_occasion. A reading is right when the timing is 10 and the phase is within
-PHASE_BOUND/4,096 turn of the offset's. The table gives, per repetition count, the lowest amplitude
-from which every timing on the grid is right, the lowest from which every phase is right up to the
-first bin saturation, the amplitude at which a bin first saturates, and the worst phase errors below
-and above it.
-The specification's Correlator section quotes this table. Usage: scaling_table.py [--jobs N]
+UE 0 is candidate 4 of cell 356 with one fixed draw of antenna phases; UEs 1 to N - 1 each draw a
+cell ID (0 to 503), a candidate (0 to 11) and four antenna phases from their own seed. For every UE,
+repetition count, frequency offset and amplitude (per sample and antenna, equal on the four
+antennas), one format 0 occasion at delay 10 goes through process_occasion. A reading is right when
+the timing is 10 and the phase is within PHASE_BOUND/4,096 turn of the offset's.
+
+The table gives, per repetition count and over all UEs, the lowest amplitude from which every timing
+on the grid is right, the lowest from which every phase is right up to the first bin saturation,
+the lowest amplitude at which any UE saturates a bin, and the worst phase errors below and above it.
+The lines after it count, at the lower amplitudes, the UEs that read a wrong timing at some offset
+and the UEs that read every timing right but some phase more than PHASE_BOUND off, and give the
+highest power field of a wrong reading there: a report is a detection when its power field reaches
+the threshold.
+The specification's Correlator section quotes the table. Usage: scaling_table.py [--ues N] [--jobs N]
 """
 
 import argparse
@@ -21,26 +27,36 @@ from prd_model import Config, beat_antennas, process_occasion, unpack_report
 from waveform import UE, expected_phase, occasion_beats
 
 PHASE_BOUND = 41
-CANDIDATE = 4
 DELAY = 10
 OFFSETS = (-250.0, -200.0, 0.0, 85.0, 150.0, 260.0)
 AMPLITUDES = (100, 150, 200, 250, 300, 400, 570, 800, 1000, 1500, 2000, 2500, 3000, 3500, 4000, 5000,
               6000)
+REPETITIONS = range(8)
+MISS_AMPLITUDES = (150, 200, 250, 300, 400, 570)
+
+
+def draw(index):
+    """Cell ID, candidate and the seed of the antenna phases of UE index."""
+    if index == 0:
+        return 356, 4, 7
+    rng = random.Random(1000 + index)
+    return rng.randrange(504), rng.randrange(12), rng.randrange(1 << 30)
 
 
 def reading(job):
-    repetitions, offset, amplitude = job
+    index, repetitions, offset, amplitude = job
+    cell, candidate, seed = draw(index)
     config = Config(enable=1, format=0, period=7, start=0, repetitions=repetitions, subcarriers=0, offset=0,
-                    cell_id=356, threshold=3)
-    ue = UE.random(random.Random(7), CANDIDATE, amplitude, DELAY, offset, spread=0.0)
+                    cell_id=cell, threshold=3)
+    ue = UE.random(random.Random(seed), candidate, amplitude, DELAY, offset, spread=0.0)
     beats = occasion_beats(config, 12345, [ue], 0, random.Random(1))
     keep = {}
     words = process_occasion(config, [beat_antennas(w) for w in beats], 0, 0, 0, keep=keep)
-    report = unpack_report(words[CANDIDATE])
+    report = unpack_report(words[candidate])
     want = round(expected_phase(config, offset)) % 4096
     error = (report['phase'] - want + 2048) % 4096 - 2048
-    saturated = any(max(abs(v[0]), abs(v[1])) >= 32767 for v in keep['bins'][CANDIDATE])
-    return repetitions, amplitude, report['timing'] == DELAY, abs(error), saturated, report['power']
+    saturated = any(max(abs(v[0]), abs(v[1])) >= 32767 for v in keep['bins'][candidate])
+    return index, repetitions, amplitude, report['timing'] == DELAY, abs(error), saturated, report['power']
 
 
 def lowest(rows, amplitudes, good):
@@ -53,19 +69,26 @@ def lowest(rows, amplitudes, good):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument('--ues', type=int, default=40)
     parser.add_argument('--jobs', type=int, default=4)
     args = parser.parse_args()
-    jobs = [(r, o, a) for r in range(8) for o in OFFSETS for a in AMPLITUDES]
+    jobs = [(u, r, o, a) for r in reversed(REPETITIONS) for u in range(args.ues) for o in OFFSETS
+            for a in AMPLITUDES]
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(reading, jobs)
+        results = list(pool.imap_unordered(reading, jobs, chunksize=4))
+    if len(results) != len(jobs):
+        raise SystemExit('scaling_table: %d of %d readings returned' % (len(results), len(jobs)))
     table = {}
-    for r, a, timing, error, saturated, power in results:
-        table.setdefault(r, {}).setdefault(a, []).append((timing, error, saturated, power))
+    for u, r, a, timing, error, saturated, power in results:
+        table.setdefault(r, {}).setdefault(a, []).append((timing, error, saturated, power, u))
+    print('generated by model/scaling_table.py --ues %d' % args.ues)
+    print('%d UEs: %s' % (args.ues, '; '.join('cell %d candidate %d' % draw(u)[:2] for u in range(args.ues))))
     print('%d offsets (%s Hz), amplitudes %d to %d; phase error in 1/4,096 turn' % (
         len(OFFSETS), ', '.join('%g' % o for o in OFFSETS), AMPLITUDES[0], AMPLITUDES[-1]))
     print('Nrep  shift  timing right from  phase within %d from  first saturation  worst phase error '
           'below it (from 300 / 570)  worst phase error saturated  power field at 570' % PHASE_BOUND)
-    for r in range(8):
+    misses = []
+    for r in REPETITIONS:
         rows = table[r]
         amplitudes = sorted(rows)
         saturating = [a for a in amplitudes if any(x[2] for x in rows[a])]
@@ -80,6 +103,19 @@ def main():
             1 << r, arith.correlation_shift(r), timing_from, phase_from, first or 'none',
             worst(300), worst(570), '-' if worst_saturated is None else worst_saturated, min(powers),
             max(powers)))
+        counts = []
+        for a in MISS_AMPLITUDES:
+            timing_wrong = {x[4] for x in rows[a] if not x[0]}
+            phase_wrong = {x[4] for x in rows[a] if x[1] > PHASE_BOUND} - timing_wrong
+            wrong_powers = [x[3] for x in rows[a] if not x[0] or x[1] > PHASE_BOUND]
+            counts.append('%d / %d / %s' % (len(timing_wrong), len(phase_wrong),
+                                            max(wrong_powers) if wrong_powers else '-'))
+        misses.append('%4d  ' % (1 << r) + '  '.join('%11s' % c for c in counts))
+    print('UEs (of %d) that read a wrong timing at some offset / every timing right but a phase over %d off '
+          '/ highest power field of a wrong reading' % (args.ues, PHASE_BOUND))
+    print('Nrep  ' + '  '.join('%11d' % a for a in MISS_AMPLITUDES))
+    for line in misses:
+        print(line)
     return 0
 
 

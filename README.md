@@ -23,13 +23,13 @@ blue to red with the clock gates as large dots, is `runs/clock_tree.png`.
 byte and ended SIGNOFF OPEN: 27 checks passed, among them DRC, LVS, IR drop, gatesim, equivalence,
 rtl, mutants, antenna, electrical and slack, and the die-area goal is open (listed). The project's
 own checks in the same `make signoff` call all passed, the floorplan check, every clock budget,
-the weak-preamble run and the equivalence proof among them. The release-bar run was not made this
-round; it fails on the die area alone, which is listed in `signoff/pending` with its figure.
+the weak-preamble run and the equivalence proof among them. The release-bar run on the same build,
+signoff-11, failed on the die area alone, which is listed in `signoff/pending` with its figure.
 
-Release 1.4 mends two design faults of release 1.3 (commit 3729642): from 16 repetitions on, a
-weak preamble's products rounded to zero, since the correlator's shift grew with the repetition
-count, and starts skipped before an occasion that was then abandoned never reached the skipped
-field. Its layout is release 1.3's, edited by a scripted ECO stage (below).
+In release 1.4's RTL (commit 3729642) the correlator's product shift stops growing at 8
+repetitions, so that more repetitions only add products of the same rounding, and the starts
+skipped before an abandoned occasion reach the next reported occasion's skipped field. Its layout
+is release 1.3's, edited to the current RTL by a scripted ECO stage (below).
 
 ## Targets and results
 
@@ -67,19 +67,21 @@ Closed:
 - The full-size RTL of every unit and both memory mappings. RTL freeze holds from commit
   8747955; five later RTL changes each name their reason (3732c6d, a sign-off path; d3af7f5, a
   failing bench run; ab886e9, the report path's retiming, from the w53 timing report; 8eda42a,
-  the report arbiter's grant, from signoff-8's worst path; 3729642, two faults found at the ports
-  of release 1.3, each with a bench case that fails before the change).
+  the report arbiter's grant, from signoff-8's worst path; 3729642, the correlator's shift and
+  the skipped count of an abandoned occasion, from failing bench cases).
 - The correlator's product shift (3729642): 18 + min(log2 Nrep, 3), so that from 8 repetitions on
   more repetitions only add products of the same rounding. A weak noiseless UE (amplitude 570)
-  reads timing 10 and phase 5/4,096 turn off at 8 and at 128 repetitions, where release 1.3 read
-  timing 11 and 124/4,096 off at 128. The specification's Correlator section gives the amplitude
-  range at each repetition count from `model/scaling_table.py`: timing right from amplitude 200,
-  phase within 43/4,096 turn from 300 up to the first saturated bin (at 2,500 for 128 repetitions,
-  6,000 for 16), and up to 54/4,096 off above it.
+  reads timing 10 and phase 5/4,096 turn off at 8 and at 128 repetitions (`make weak-run`, both
+  mappings). The specification's Correlator section gives the amplitude range at each repetition
+  count over 40 noiseless UEs of drawn cells, candidates and antenna phases
+  (`model/scaling_table.py --ues 40` on release 1.4's model, output in runs/scaling_table.txt):
+  for these UEs, timing right from amplitude 300, phase within 50/4,096 turn from 300 up to the
+  first saturated bin (at 2,500 for 128 repetitions, 6,000 for 16) and within 20/4,096 from 570,
+  and up to 71/4,096 off above it.
 - The skipped count of an abandoned occasion (3729642): on a disable packet or a sample reset while
   collecting, the occasion's count goes back to the skip counter, so the next reported occasion
-  carries it. The reenable and smp_reset cases end with that scenario, and fail on release 1.3's
-  RTL with both memory mappings.
+  carries it. The reenable and smp_reset cases end with that scenario (two skipped starts, an
+  occasion abandoned 500 beats in, then skipped = 2) and pass on both memory mappings.
 - Release 1.4's layout (8247ea3, b5485c2): release 1.3's netlist edited to the current RTL
   (`flow/eco/netlist_patch.py`, proved equal to the RTL) is what the sign-off takes as
   synthesized, and the ECO stage makes the same edits on release 1.3's routed database
@@ -95,12 +97,12 @@ Closed:
   gatesim, coverage (lines 98.3%, branches 95.8%), mutants, the long run and the IHP reference
   synthesis pass on it. `make report-mutants` (in CI and `make signoff`) runs the report path's
   unit bench on 35 mutated arbiters: 34 fail it, and the one left is listed as equivalent.
-- Two benches for the mutants that survived release after release, as extra benches of the
+- Two benches for mutants that the design's own bench does not catch, as extra benches of the
   sign-off: `prd_clock_gate_tb` (slice clocks held off in `func` with the slices unconfigured, and
   pulsing in shift) catches mutant 20, and `prd_reset_tb` (core resets in mid-occasion) catches
-  mutant 28. signoff-10's mutant check passes; at the release bar, which counts the design's own
-  bench alone, 27 of 30 are caught (survivor 25 named) and 19 of 20 in control logic (survivor 96).
-- The outline at 53% (6.09 mm2, from 6.21), with the report arbiter's stages, grant and select
+  mutant 28. signoff-10's mutant check passes, and so does signoff-11's at the release bar, which
+  counts the design's own bench alone: 27 of 30 caught and 19 of 20 in control logic.
+- The outline at 53% (6.09 mm2), with the report arbiter's stages, grant and select
   below the middle of the report pins and only its port registers under them, derived from the
   tracks of the channel that its word climbs (runs/floorplan.rst), and the arbiter's clock on
   taps of its own (runs/closure.rst).
@@ -108,7 +110,7 @@ Closed:
   GDS, rebuilt byte for byte from a clean clone at a fixed thread count (p2 and signoff-10; f53d
   and signoff-9 for release 1.3).
 - Every clock tree budget of the specification at the routed design (`make clock-budgets`), with
-  new trims for early SRAM clock pins, the ingress port registers and the report port chains.
+  trims for early SRAM clock pins, the ingress port registers and the report port chains.
 - The hand-off views (`make handoff` on p2 in the working folder, whose files the clean clone
   rebuilt byte for byte), each read back (doc/integration.rst).
 - The interface document's four gaps (95ab0d2): an occasion past its last beat finishes, strict
@@ -150,9 +152,14 @@ Open, and not a sign-off item:
 - Setup closes with +0.067 ns at ss, in slice 0's correlator. The correlator's and the
   estimator's paths are the ones that a denser outline breaks first (runs/floorplan.rst).
 - At the release bar only the design's own bench counts: 27 of 30 mutants are caught there
-  (90%, against 85%). signoff-10 names survivor 25, which only `make estimator-probe` catches, and
-  survivor 96 in control logic (19 of 20); in release 1.3 mutants 20 and 28 survived it as well,
-  and are caught by the extra benches `prd_clock_gate_tb` and `prd_reset_tb`.
+  (90%, against 85%). signoff-11 names survivors 20 and 28, which the extra benches
+  `prd_clock_gate_tb` and `prd_reset_tb` catch, 25, which only `make estimator-probe` catches,
+  and 96 in control logic (19 of 20), which no bench of the sign-off catches. Mutant 96 leaves the
+  FFT's `out_valid` out of the reset. Read from the RTL, not proved: its next value does not depend
+  on itself, and its only readers (the estimator and the tone sum) take it ANDed with `running` or
+  `active`, which the same reset clears and which are still 0 at the first edge after it. So no
+  stimulus at the ports seems able to tell the mutant apart; the sign-off proved none of the
+  survivors equivalent.
 - The trial global route's setup figure reads far worse than the route stage's on the same
   arrangement (t53f: -2.38 against -0.45 ns); the cause was not traced, and the full runs decided.
 - The records of the first outline trials on the retimed RTL of release 1.2 (x50 to x58s, eco-9)
@@ -164,13 +171,18 @@ Open, and not a sign-off item:
 - The layout depends on release 1.3's netlist: the current RTL synthesized afresh did not route
   in this flow (nine runs, runs/closure.rst). A later RTL change needs another functional ECO or a
   flow that places a fresh synthesis as well as release 1.3's.
-- Weak preambles below amplitude 300: the product shift still grows from 1 to 8 repetitions, so
-  in the noiseless table 1 and 2 repetitions read some phases right from amplitude 200 and 250
-  that 4 and more repetitions read more than 41/4,096 turn off, and 4 repetitions read the timing
-  right from 150 where the others need 200 (all with a power field of 0, so never detected); at 400 and 260 Hz, 8 repetitions
-  read 35/4,096 and 16 or more 42 to 43/4,096. The specification's Correlator section states these
-  limits; from 300 up, to the first saturation, every count reads within 43/4,096.
-- The release-bar run was not made for release 1.4 (time); it would fail on the die area alone.
+- Weak preambles, over the 40 noiseless UEs of `model/scaling_table.py` (runs/scaling_table.txt):
+  from 8 repetitions on, the Test plan's phase bound of 41/4,096 turn holds only from amplitude
+  570; at 400, 27 to 38 of the 40 UEs read some phase 42 to 50/4,096 off, with power fields up to
+  104 at 128 repetitions. Below 300 the timing or the phase is wrong for some UEs at every
+  repetition count: up to 16 repetitions those readings have a power field of 0, and from 32 on up
+  to 30 (amplitude 250, 128 repetitions), so a low threshold reports some of them. The product
+  shift still grows from 1 to 8 repetitions, so the counts differ at these amplitudes. Above the
+  first saturated bin the phase reads up to 71/4,096 off. These are the worst of 40 draws, not a
+  bound over every cell, candidate and channel; the specification's Correlator section states them.
+- The release-bar run of release 1.4, signoff-11 (`signoff run signoff/prd.toml --release` in the
+  working folder on p2's build, the design files of 5477614), ended SIGNOFF FAIL on the listed die
+  area alone: 29 checks passed, the lock and record checks among them (runs/signoff-11.rst).
 - CI (`.ci/run` with an empty HOME) on a clean clone of a4e1c72, which builds release 1.4's files,
   passed all 21 steps in 22 minutes, the weak-preamble run among them; its layout was p2 byte for
   byte (final DEF digest ``bf874f0d3930c8d0...``), with setup +0.068 ns at the ECO stage.
@@ -197,6 +209,8 @@ Release 1.4 is commit b5485c2: the RTL mends (3729642, daab0b3), the interface d
 - `make handoff` ran on p2 in the working folder, whose files the clone rebuilt byte for byte, and
   passed every read-back; the integration notes were written from it. It was not run on the
   clone.
+- The release-bar run, signoff-11, ran later in the working folder on the same build: SIGNOFF FAIL
+  on the listed die area alone, 29 checks passed (runs/signoff-11.rst).
 
 ## Release 1.3
 
