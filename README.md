@@ -183,9 +183,9 @@ Open, and not a sign-off item:
 - The release-bar run of release 1.4, signoff-11 (`signoff run signoff/prd.toml --release` in the
   working folder on p2's build, the design files of 5477614), ended SIGNOFF FAIL on the listed die
   area alone: 29 checks passed, the lock and record checks among them (runs/signoff-11.rst).
-- CI (`.ci/run` with an empty HOME) on a clean clone of a4e1c72, which builds release 1.4's files,
-  passed all 21 steps in 22 minutes, the weak-preamble run among them; its layout was p2 byte for
-  byte (final DEF digest ``bf874f0d3930c8d0...``), with setup +0.068 ns at the ECO stage.
+- CI (`.ci/run` with an empty HOME) on a clean clone of feb9607, which builds release 1.4's files,
+  passed all 21 steps in 28 minutes, the weak-preamble run among them; its layout was p2 byte for
+  byte (final DEF digest ``bf874f0d3930c8d0...``).
 - CI failed on the landing of fea320e, in its cases check alone: `tests/cases/report_mutants/`
   (the report path's mutations, written by hand) is no output of the case generator, and the check
   compared the folder lists. Commit 495e9dc names it as hand-written; CI on a clean clone of
